@@ -1,4 +1,4 @@
-read_db build/srif/global_place.odb
+read_db build/srif/scan_stitch.odb
 source flow/kit.tcl
 
 # LEGALIZATION

@@ -10,7 +10,7 @@ SRIF_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 SRIF_OPENROAD := FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(SRIF_DONT_USE)" \
   openroad -no_init -no_splash -threads 8 -exit
 
-SRIF_STAGES := floorplan macros pins taps pdn scan global_place detail_place
+SRIF_STAGES := floorplan macros pins taps pdn scan global_place scan_stitch detail_place
 
 .PHONY: synth floorplan place ci-flow srif-picture srif-force
 srif-force:
@@ -44,7 +44,8 @@ $(eval $(call srif_stamp,taps,$(SRIF_BUILD)/pins.odb flow/taps.tcl))
 $(eval $(call srif_stamp,pdn,$(SRIF_BUILD)/taps.odb flow/pdn.tcl))
 $(eval $(call srif_stamp,scan,$(SRIF_BUILD)/pdn.odb flow/scan.tcl))
 $(eval $(call srif_stamp,global_place,$(SRIF_BUILD)/scan.odb flow/global_place.tcl $(SRIF_COMMON) $(SRIF_SDC)))
-$(eval $(call srif_stamp,detail_place,$(SRIF_BUILD)/global_place.odb flow/detail_place.tcl $(SRIF_COMMON)))
+$(eval $(call srif_stamp,scan_stitch,$(SRIF_BUILD)/global_place.odb flow/scan_stitch.tcl scripts/scan_check.tcl))
+$(eval $(call srif_stamp,detail_place,$(SRIF_BUILD)/scan_stitch.odb flow/detail_place.tcl $(SRIF_COMMON)))
 $(eval $(call srif_stamp,congestion,$(SRIF_BUILD)/detail_place.odb flow/congestion.tcl $(SRIF_COMMON)))
 $(eval $(call srif_stamp,place_timing,$(SRIF_BUILD)/detail_place.odb flow/place_timing.tcl $(SRIF_COMMON) $(SRIF_SDC)))
 

@@ -1,0 +1,97 @@
+# Clock tree, routing and final views. Uses SRIF_BUILD, SRIF_RESULTS, SRIF_DONT_USE and srif-force from flow/flow.mk.
+# The thread count is part of each stage's stamp, because the detailed router's result depends on it.
+SRIF_BACK_THREADS ?= 12
+SRIF_BACK_OPENROAD := SRIF_BUILD=$(SRIF_BUILD) SRIF_THREADS=$(SRIF_BACK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+  DONT_USE_CELLS="$(SRIF_DONT_USE)" openroad -no_init -no_splash -exit
+SRIF_FINAL := $(SRIF_BUILD)/final
+SRIF_KIT := $(FLOW_HOME)/platforms/asap7
+SRIF_BACK_COMMON := flow/corners.tcl constraints/srif_common.sdc constraints/srif_func.sdc
+
+.PHONY: cts route final gds route-timing srif-routed-picture
+
+cts: $(SRIF_BUILD)/cts.odb
+route: $(SRIF_BUILD)/route.odb
+final: $(SRIF_FINAL)/final.odb $(SRIF_BUILD)/synth/1_synth.v route-timing
+gds: $(SRIF_FINAL)/final.gds
+route-timing: $(SRIF_BUILD)/reports/route_timing_func.rpt $(SRIF_BUILD)/reports/route_timing_shift.rpt
+
+# CONTENT STAMPS
+define srif_back_stamp
+$(SRIF_BUILD)/$(1).sha: $(2) srif-force
+	@mkdir -p $(SRIF_BUILD)/logs $(SRIF_BUILD)/reports
+	@{ sha256sum $(2); echo 'dont_use $(SRIF_DONT_USE)'; echo 'threads $(SRIF_BACK_THREADS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl flow/clock_tree.tcl $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,route,$(SRIF_BUILD)/cts.odb flow/route.tcl $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/route.odb flow/finish.tcl flow/corners.tcl))
+$(eval $(call srif_back_stamp,route_timing,$(SRIF_FINAL)/final.odb flow/route_timing.tcl flow/clock_tree.tcl \
+  $(SRIF_BACK_COMMON) constraints/srif_shift.sdc))
+$(eval $(call srif_back_stamp,gds,$(SRIF_FINAL)/final.def flow/stream.sh $(SRIF_KIT)/KLayout/asap7.lyt))
+
+# STAGES
+define srif_back_stage
+$(1): $(SRIF_BUILD)/$(2).sha
+	@echo "$(2), log in $(SRIF_BUILD)/logs/$(2).log"
+	@$(SRIF_BACK_OPENROAD) $(3) > $(SRIF_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(SRIF_BUILD)/logs/$(2).log; exit 1; }
+	@grep -h "^\(port window\|SRAM\|tree built\|legalized\|setup repaired\|hold repaired\|final\|global route\|repaired at\|routed\)" \
+	  $(SRIF_BUILD)/logs/$(2).log || true
+endef
+$(eval $(call srif_back_stage,$(SRIF_BUILD)/cts.odb,cts,flow/cts.tcl))
+$(eval $(call srif_back_stage,$(SRIF_BUILD)/route.odb,route,flow/route.tcl))
+$(eval $(call srif_back_stage,$(SRIF_FINAL)/final.odb,final,flow/finish.tcl))
+
+$(SRIF_BUILD)/reports/route_timing_%.rpt: $(SRIF_BUILD)/route_timing.sha
+	@echo "routed timing, $*, log in $(SRIF_BUILD)/logs/route_timing_$*.log"
+	@SRIF_MODE=$* $(SRIF_BACK_OPENROAD) flow/route_timing.tcl > $(SRIF_BUILD)/logs/route_timing_$*.log 2>&1 \
+	  || { rm -f $@; tail -30 $(SRIF_BUILD)/logs/route_timing_$*.log; exit 1; }
+	@grep -h "^routed" $(SRIF_BUILD)/logs/route_timing_$*.log
+
+# The sign-off configuration reads the synthesized netlist from here.
+$(SRIF_BUILD)/synth/1_synth.v: $(SRIF_RESULTS)/1_2_yosys.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# GDS
+$(SRIF_FINAL)/final.gds: $(SRIF_BUILD)/gds.sha
+	@echo "gds, log in $(SRIF_BUILD)/logs/gds.log"
+	@FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(SRIF_FINAL) > $(SRIF_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(SRIF_BUILD)/logs/gds.log; exit 1; }
+
+srif-routed-picture: $(SRIF_FINAL)/final.gds
+	$${PYTHON_EXE:-python3} flow/routed_picture.py $< runs/srif_routed.png
+
+# SIGN-OFF
+# make signoff builds everything from the sources to the GDS, runs the sign-off command and the project's own
+# measurements on the final database, and fails where any of them fails. Each part is its own target, so one
+# failing part still lets the others run.
+SRIF_OWN := own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck
+.PHONY: signoff signoff-run $(SRIF_OWN)
+
+signoff:
+	$(MAKE) -k signoff-run $(SRIF_OWN)
+
+signoff-run: $(SRIF_FINAL)/final.gds final
+	$(SIGNOFF) run $(CONFIG)
+
+own-utilization: $(SRIF_FINAL)/final.odb
+	python3 scripts/check_floorplan.py $< --synth $(SRIF_RESULTS)/1_synth.odb --chains
+
+own-gated: $(SRIF_FINAL)/final.odb
+	python3 scripts/gated_share.py $<
+
+own-vt: $(SRIF_FINAL)/final.odb
+	python3 scripts/vt_share.py $<
+
+own-idle: $(SRIF_FINAL)/final.odb route-timing
+	python3 scripts/idle_ratio.py $< --spef $(SRIF_FINAL)/srif_func.spef --threads 4
+
+own-clock: $(SRIF_FINAL)/final.odb route-timing
+	python3 scripts/clock_report.py $< --spef $(SRIF_FINAL)/srif_func.spef
+
+own-scan: $(SRIF_FINAL)/final.odb
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $< $(SRIF_BUILD)/scan_stitch_chains.tsv
+
+own-xcheck:
+	bash scripts/xcheck.sh
