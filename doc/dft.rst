@@ -145,9 +145,10 @@ SDFH and ICG drive to the x1 cell. Function is the same in each case.
 Results
 -------
 
-We stitched and shifted a copy of the current globally placed database, which
-was built from an earlier RTL than the one in the tree. It holds 2,468 scan
-flops and 23 clock gates, all of them already with SE on ``scan_en``.
+The stitch stage of the main flow ran on the full-size globally placed
+database of commit 8b68324 (17,874 scan flops, 315 clock gates, all with SE
+already on ``scan_en``). The shift script then ran on the stitched database
+(``build/srif/scan_stitch.odb``), before the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +159,42 @@ flops and 23 clock gates, all of them already with SE on ``scan_en``.
      - polarity
      - scan wire (estimate)
      - shift result
-   * - 0 to 14
+   * - 0 to 11, 13
      - ``clk``
-     - 162 each
+     - 1,187
+     - inverting
+     - 1,544 to 2,113 um
+     - PASS in all four runs
+   * - 12, 14
+     - ``clk``
+     - 1,186
      - not inverting
-     - 375 to 612 um
+     - 1,635 and 1,825 um
      - PASS in all four runs
    * - 15
      - ``cfg_clk``
-     - 38
-     - not inverting
-     - 481 um
+     - 71
+     - inverting
+     - 716 um
      - PASS in all four runs
 
 The scan wire is the Manhattan path through the flop centres and out to the
-pins, 7,620 um in all. The four synchronizer first stages of that database
-sit inside chains 7 and 15. The stitch stage took 4 s. The last run of the
-shift script took 58 s: 44 s to write the netlist and build it in Verilator,
-2 s in Icarus and 12 s for the four runs.
+pins, 26,710 um in all. The five synchronizer first stages sit inside chains
+6, 8 and 15. The shift script took 436 s: 241 s to write the netlist and
+build it in Verilator, 7 s in Icarus and 188 s for the four runs of 2,502
+cycles. The run on the final netlist is recorded in the first full pass's
+run record.
+
+Stitching by placement ignores the clock tree, so neighbours in a chain often
+hang on different gated branches. After the tree, 12,505 endpoints missed
+hold at the fast corner with the 10 ps margin of the flow, most of them scan
+inputs, and the hold repair of the clock-tree stage inserted 11,944 buffers
+(against 1,375 on the same RTL without chains). Ordering each chain by its
+flops' clock-tree leaves after the tree would avoid most of them. It is not
+done yet.
+
+Earlier, on a trial database of 2,468 scan flops, the stitch stage took 4 s
+and the shift script 58 s.
 
 Each check was seen to fail on a scratch input:
 

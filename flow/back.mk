@@ -1,7 +1,12 @@
 # Clock tree, routing and final views. Uses SRIF_BUILD, SRIF_RESULTS, SRIF_DONT_USE and srif-force from flow/flow.mk.
-# The thread count is part of each stage's stamp, because the detailed router's result depends on it.
-SRIF_BACK_THREADS ?= 12
-SRIF_BACK_OPENROAD := SRIF_BUILD=$(SRIF_BUILD) SRIF_THREADS=$(SRIF_BACK_THREADS) FLOW_HOME=$(FLOW_HOME) \
+# Each stage has a fixed thread count, which is part of its stamp, because the detailed router's result depends
+# on it. The router takes most of the machine and the other stages leave room beside it.
+SRIF_THREADS_cts := 4
+SRIF_THREADS_route := 12
+SRIF_THREADS_final := 4
+SRIF_THREADS_route_timing := 4
+SRIF_THREADS_gds := 1
+SRIF_BACK_OPENROAD = SRIF_BUILD=$(SRIF_BUILD) SRIF_THREADS=$(SRIF_THREADS_$(1)) FLOW_HOME=$(FLOW_HOME) \
   DONT_USE_CELLS="$(SRIF_DONT_USE)" openroad -no_init -no_splash -exit
 SRIF_FINAL := $(SRIF_BUILD)/final
 SRIF_KIT := $(FLOW_HOME)/platforms/asap7
@@ -19,11 +24,12 @@ route-timing: $(SRIF_BUILD)/reports/route_timing_func.rpt $(SRIF_BUILD)/reports/
 define srif_back_stamp
 $(SRIF_BUILD)/$(1).sha: $(2) srif-force
 	@mkdir -p $(SRIF_BUILD)/logs $(SRIF_BUILD)/reports
-	@{ sha256sum $(2); echo 'dont_use $(SRIF_DONT_USE)'; echo 'threads $(SRIF_BACK_THREADS)'; } > $$@.new
+	@{ sha256sum $(2); echo 'dont_use $(SRIF_DONT_USE)'; echo 'threads $(SRIF_THREADS_$(1))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl flow/clock_tree.tcl $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl \
+  scripts/scan_check.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,route,$(SRIF_BUILD)/cts.odb flow/route.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/route.odb flow/finish.tcl flow/corners.tcl))
 $(eval $(call srif_back_stamp,route_timing,$(SRIF_FINAL)/final.odb flow/route_timing.tcl flow/clock_tree.tcl \
@@ -34,7 +40,7 @@ $(eval $(call srif_back_stamp,gds,$(SRIF_FINAL)/final.def flow/stream.sh $(SRIF_
 define srif_back_stage
 $(1): $(SRIF_BUILD)/$(2).sha
 	@echo "$(2), log in $(SRIF_BUILD)/logs/$(2).log"
-	@$(SRIF_BACK_OPENROAD) $(3) > $(SRIF_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(SRIF_BUILD)/logs/$(2).log; exit 1; }
+	@$(call SRIF_BACK_OPENROAD,$(2)) $(3) > $(SRIF_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(SRIF_BUILD)/logs/$(2).log; exit 1; }
 	@grep -h "^\(port window\|SRAM\|tree built\|legalized\|setup repaired\|hold repaired\|final\|global route\|repaired at\|routed\)" \
 	  $(SRIF_BUILD)/logs/$(2).log || true
 endef
@@ -44,7 +50,7 @@ $(eval $(call srif_back_stage,$(SRIF_FINAL)/final.odb,final,flow/finish.tcl))
 
 $(SRIF_BUILD)/reports/route_timing_%.rpt: $(SRIF_BUILD)/route_timing.sha
 	@echo "routed timing, $*, log in $(SRIF_BUILD)/logs/route_timing_$*.log"
-	@SRIF_MODE=$* $(SRIF_BACK_OPENROAD) flow/route_timing.tcl > $(SRIF_BUILD)/logs/route_timing_$*.log 2>&1 \
+	@SRIF_MODE=$* $(call SRIF_BACK_OPENROAD,route_timing) flow/route_timing.tcl > $(SRIF_BUILD)/logs/route_timing_$*.log 2>&1 \
 	  || { rm -f $@; tail -30 $(SRIF_BUILD)/logs/route_timing_$*.log; exit 1; }
 	@grep -h "^routed" $(SRIF_BUILD)/logs/route_timing_$*.log
 
@@ -54,6 +60,9 @@ $(SRIF_BUILD)/synth/1_synth.v: $(SRIF_RESULTS)/1_2_yosys.v
 	cp $< $@
 
 # GDS
+$(SRIF_FINAL)/final.def: $(SRIF_FINAL)/final.odb
+	@test -f $@
+
 $(SRIF_FINAL)/final.gds: $(SRIF_BUILD)/gds.sha
 	@echo "gds, log in $(SRIF_BUILD)/logs/gds.log"
 	@FLOW_HOME=$(FLOW_HOME) bash flow/stream.sh $(SRIF_FINAL) > $(SRIF_BUILD)/logs/gds.log 2>&1 \
@@ -91,7 +100,7 @@ own-clock: $(SRIF_FINAL)/final.odb route-timing
 	python3 scripts/clock_report.py $< --spef $(SRIF_FINAL)/srif_func.spef
 
 own-scan: $(SRIF_FINAL)/final.odb
-	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $< $(SRIF_BUILD)/scan_stitch_chains.tsv
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh $< $(SRIF_BUILD)/cts_chains.tsv
 
 own-xcheck:
 	bash scripts/xcheck.sh

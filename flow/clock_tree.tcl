@@ -309,3 +309,52 @@ proc hang_srams {entries reach} {
   }
   return $lines
 }
+
+# EARLY GATES FOR PORT REGISTERS
+# A clock gate whose port registers arrive later than bar (ps) after the mean at either corner takes its clock
+# from one level higher in the tree: its CLK pin moves to the net at the input of the buffer that drove it. The
+# row-input gates sit under a 16-leaf subtree of their own and arrived 60 to 75 ps after the mean at SS.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "NULL" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+proc advance_gates {root names bar} {
+  set block [ord::get_db_block]
+  set all {}
+  foreach net [tree_nets [[$block findBTerm $root] getNet] 1] {
+    foreach pin [register_clock_pins $net] { lappend all $pin }
+  }
+  set mean [mean_arrival $all]
+  set chosen {}
+  foreach name $names { dict set chosen $name 1 }
+  set gates {}
+  foreach pin $all {
+    if {![dict exists $chosen [[$pin getInst] getName]]} continue
+    lassign [pair_minus [arrival $pin] $mean] slow fast
+    if {$slow <= $bar && $fast <= $bar} continue
+    set gate [gate_of $pin]
+    if {$gate ne "NULL"} { dict set gates [$gate getName] $gate }
+  }
+  set moves {}
+  dict for {name gate} $gates {
+    set clock_pin [$gate findITerm CLK]
+    set input [driver_input [$clock_pin getNet]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {![string match BUF* [[[$input getInst] getMaster] getName]]} continue
+    set upper [$input getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    lappend moves "gate advanced: $name to [$upper getName]"
+  }
+  return $moves
+}

@@ -42,14 +42,24 @@ foreach root {clk cfg_clk} {
 }
 
 # PORT WINDOW
-# 5% of each clock's period, as sign-off measures it.
+# 5% of each clock's period, as sign-off measures it. Gates whose port registers come late move up a level.
 puts [check_port_window clk $port_registers 62.5]
 puts [check_port_window cfg_clk $port_registers 250.0]
+foreach line [advance_gates clk $port_registers 40.0] {
+  puts $line
+}
+estimate_parasitics -placement
+puts [check_port_window clk $port_registers 62.5]
 
 # SRAM CLOCK PINS ON
 foreach line [hang_srams $srams 150.0] {
   puts $line
 }
+
+# SCAN ORDER
+source flow/scan_reorder.tcl
+reorder_scan_chains $build/cts_chains.tsv 25.0
+set port_registers [port_registers]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival at the registers.

@@ -7,6 +7,7 @@ python=${PYTHON_EXE:-python3}
 # TECHNOLOGY FILE
 # The LEF paths in the .lyt are taken relative to the DEF's folder, so it is written for that folder. From any
 # other folder KLayout finds no LEF and drops every via with a warning only.
+# The layer map is the platform's own, in the LEF/DEF section of that file.
 "$python" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$kit/KLayout/asap7.lyt" \
   --output "$final/klayout.lyt" \
