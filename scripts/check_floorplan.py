@@ -112,13 +112,30 @@ foreach bterm [$block getBTerms] {{
   if {{!$placed}} {{ puts $out "PIN [$bterm getName] [$bterm getSigType] NONE - 0 0 0 0" }}
   if {{$net ne "NULL"}} {{ puts $out "PORTNET [$bterm getName] [$net getName] [join $sinks ,]" }}
 }}
-# Each chain from scan_in[k], through SI and QN of its scan flops and any buffers, to the port it ends on
-proc next_loads {{net}} {{
-  set loads {{}}
-  foreach iterm [$net getITerms] {{
-    if {{[$iterm isInputSignal]}} {{ lappend loads $iterm }}
+# Each chain from scan_in[k], through SI and QN of its scan flops and any buffers on the scan path (hold buffers),
+# to the port it ends on. A net's scan loads are the SI pins and output ports that it reaches through buffers.
+proc scan_loads {{net}} {{
+  set flops {{}}
+  set ports {{}}
+  set nets [list $net]
+  while {{[llength $nets]}} {{
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {{
+      if {{[$bterm getIoType] eq "OUTPUT"}} {{ lappend ports [$bterm getName] }}
+    }}
+    foreach iterm [$current getITerms] {{
+      if {{![$iterm isInputSignal]}} continue
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {{[string match SDF* [$master getName]] && $pin eq "SI"}} {{
+        lappend flops $iterm
+      }} elseif {{[regexp {{^(BUF|HB)}} [$master getName]] && $pin eq "A"}} {{
+        set output [[$iterm getInst] findITerm Y]
+        if {{[$output getNet] ne "NULL"}} {{ lappend nets [$output getNet] }}
+      }}
+    }}
   }}
-  return $loads
+  return [list $flops $ports]
 }}
 for {{set chain 0}} {{$chain < 64}} {{incr chain}} {{
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -127,22 +144,15 @@ for {{set chain 0}} {{$chain < 64}} {{incr chain}} {{
   set length 0
   set end none
   while {{$net ne "NULL" && $length < 100000}} {{
-    set outputs {{}}
-    foreach bterm [$net getBTerms] {{
-      if {{[$bterm getIoType] eq "OUTPUT"}} {{ set end [$bterm getName] }}
+    lassign [scan_loads $net] flops ports
+    if {{[llength $flops] == 0 && [llength $ports] == 1}} {{
+      set end [lindex $ports 0]
+      break
     }}
-    if {{$end ne "none"}} break
-    set step ""
-    foreach load [next_loads $net] {{
-      set master [[$load getInst] getMaster]
-      if {{[[$load getMTerm] getName] eq "SI" || [regexp {{^(BUF|HB|INV)}} [$master getName]]}} {{ set step $load; break }}
-    }}
-    if {{$step eq ""}} break
-    if {{[[$step getMTerm] getName] eq "SI"}} {{ incr length }}
-    set net NULL
-    foreach iterm [[$step getInst] getITerms] {{
-      if {{[$iterm isOutputSignal]}} {{ set net [$iterm getNet] }}
-    }}
+    if {{[llength $flops] != 1 || [llength $ports] != 0}} break
+    incr length
+    set net [[[lindex $flops 0] getInst] findITerm QN]
+    set net [$net getNet]
   }}
   puts $out "CHAIN $chain $length $end"
 }}
