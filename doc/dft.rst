@@ -75,7 +75,8 @@ stitched one. It runs from the project root:
 
 The variables default to those two paths. Beside the output database the
 stage writes ``scan_stitch_chains.tsv``, one line for each flop in shift
-order (chain, position, clock, instance).
+order (chain, position, clock, instance). The clock-tree stage reorders the
+chains and writes ``cts_chains.tsv`` in the same form.
 
 The stage ends with the chain check of ``scripts/scan_check.tcl``. It traces
 every chain from ``scan_in[k]`` to ``scan_out[k]`` through the database as
@@ -186,12 +187,21 @@ cycles. The run on the final netlist is recorded in the first full pass's
 run record.
 
 Stitching by placement ignores the clock tree, so neighbours in a chain often
-hang on different gated branches. After the tree, 12,505 endpoints missed
-hold at the fast corner with the 10 ps margin of the flow, most of them scan
-inputs, and the hold repair of the clock-tree stage inserted 11,944 buffers
-(against 1,375 on the same RTL without chains). Ordering each chain by its
-flops' clock-tree leaves after the tree would avoid most of them. It is not
-done yet.
+hang on different gated branches. In the first full pass, 12,505 endpoints
+missed hold at the fast corner after the tree, most of them scan inputs, and
+the hold repair inserted 11,944 buffers without meeting hold.
+
+The clock-tree stage therefore orders every chain again once the tree is
+built (``flow/scan_reorder.tcl``). A chain keeps its flops, but visits them
+leaf net by leaf net in placement order, and the two halves of a chain (up
+the west side of its strip and down the east side) are ordered apart. Each
+end of a chain gets the nearest flop whose clock arrives within 25 ps of its
+clock's mean at both corners, because the first and last flops are
+registers at ports (``scan_in``, ``scan_out``). The stage writes the new
+order to ``build/srif/cts_chains.tsv``, which the shift simulation of the
+final netlist reads. In the second pass this gave 4,387 links between leaf
+nets out of 17,858, 62,323 um of flop-to-flop scan wire (26,272 um before),
+5,676 hold endpoints after the tree and 6,416 hold buffers, with hold met.
 
 Earlier, on a trial database of 2,468 scan flops, the stitch stage took 4 s
 and the shift script 58 s.

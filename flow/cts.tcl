@@ -61,6 +61,13 @@ source flow/scan_reorder.tcl
 reorder_scan_chains $build/cts_chains.tsv 25.0
 set port_registers [port_registers]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer and nothing else, as sign-off requires. buffer_ports leaves out the clock
+# ports and inputs under case analysis, so scan_en, which is free in shift, gets its buffer by hand.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+insert_buffer -net scan_en -buffer_cell BUFx16f_ASAP7_75t_R -buffer_name scan_en_port_buffer
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

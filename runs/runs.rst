@@ -1,13 +1,14 @@
 Runs
 ====
 
-Figures are at SS (0.63 V, 100 C) in functional mode with 5% derates and the
-clock uncertainty, before the clock tree (ideal clocks, placement
-parasitics). Hold is pre-tree and is not yet repaired. Overflow is the
-global route estimate after detailed placement. No run has been routed, so
-there is no DRC count yet. Area is the standard-cell area, with 11,236 um2 of
-SRAM on top. None of these runs is committed yet; all are from the working
-tree on 2026-12-24.
+Figures are at SS (0.63 V, 100 C) for setup and, from run 08 on, at FF
+(0.77 V, 25 C) for hold, in functional mode with 5% derates and the clock
+uncertainty. Up to run 07 the clocks are ideal, with placement parasitics, and
+hold is before any repair. From run 08 on the clocks are propagated through
+the built tree. Overflow is that of global routing. Area is the
+standard-cell area without fill, with 11,236 um2 of SRAM on top. Runs 01 to
+08 come from the working tree on 2026-12-24, before their scripts were
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -101,4 +102,22 @@ tree on 2026-12-24.
      - not run
      - not run
      - not run
+     - not measured
+   * - 08-clock-tree
+     - working tree, 2026-12-24
+     - clock tree and hold repair, no scan chains
+     - +38.0
+     - 0
+     - +9.0
+     - not run
+     - not run
+     - 15,412
+   * - 09-first-full-pass
+     - 8b68324
+     - detailed route, stopped after the first iteration
+     - +37.5 (global route)
+     - 0
+     - +3.5 (global route)
+     - 0
+     - 42,797 (first iteration)
      - not measured
