@@ -94,7 +94,8 @@ are the pytest cases in ``model/``.
      - medium
      - M8/M9 straps about 1.6 um wide at 10 um pitch, via stacks at every M9
        strap, straps over every SRAM column, bumps modelled as source points.
-     - not run yet (sign-off ir)
+     - bump points written by ``scripts/bump_sources.py``; sign-off ir not
+       run yet (no routed database)
    * - R12
      - A 30 um centre band cannot hold the reduction, scalar unit,
        sequencer and the bus wires.
@@ -109,8 +110,9 @@ are the pytest cases in ``model/``.
      - medium
      - SRAM clocks on their lane's gated branch. Hold buffers counted in the
        estimate that sets LANES.
-     - placed-cell count after the tree and hold repair (not run yet; the
-       placed count before the tree is in run 05)
+     - runs 09 and 10: the SRAM clocks hang on their lane branches within
+       28 ps of the lanes' registers at SS; 6,527 hold buffers and 103,773
+       cells after the tree and global routing
    * - R14
      - A registered ``fout_ready`` halves the READ rate or repeats a beat,
        and a 4-entry FIFO is shallower than the read loop.

@@ -397,6 +397,25 @@ band about 45 um, which gives a core about 170 um wide and 213 um tall.
   pins.
 - Signals route on M1 to M7 and power on M8 and M9.
 
+Power grid
+----------
+
+The cells take power from M1 and M2 rails. The mesh above them is 1.6 um
+straps on M8 and M9, 10 um apart for each net, with an M7 strap of 0.544 um
+under every M9 strap. Via stacks join each M7 strap to every rail that it
+crosses, so no rail carries current more than about 5 um, and the M7 straps
+over each SRAM column reach the SRAM's M4 supply pins. The block's supply
+pins are the M9 straps.
+
+For the static IR analysis the chip's bumps are modelled on a 50 um pitch for
+each rail, VDD bumps 25 um in from the die's lower left corner and VSS bumps
+offset from them by 25 um in both directions, which gives 20 VDD and 12 VSS
+bumps over the die. Each bump has a 16 um pad and feeds the M9 straps of its
+net under the pad at three points each (120 VDD and 72 VSS points).
+``scripts/bump_sources.py`` reads the straps from the database and writes
+these points into ``signoff/srif.toml``. The limit is 2% of the supply per
+rail, all of it the block's, since the block is flat.
+
 Vt plan
 -------
 

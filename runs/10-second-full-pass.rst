@@ -61,3 +61,45 @@ Functional mode, placement wires, at the end of the stage:
 The hold repair found 5,677 endpoints and inserted 6,406 buffers. The SRAM
 clock pins arrive within 28 ps of their lanes' registers at SS and 11 ps at
 FF. The block has 103,578 cells after the stage.
+
+Global route
+------------
+
+No overflow, 23.6% of the resources used, 930 mm of wire. The lower layers
+carry most of it while M4 to M7 stay nearly empty::
+
+   M2              840901        314318           37.38%             0 /  0 /  0
+   M3             1112718        490769           44.11%             0 /  0 /  0
+   M4              924224        153165           16.57%             0 /  0 /  0
+   M5              955090        152908           16.01%             0 /  0 /  0
+   M6              838217        150095           17.91%             0 /  0 /  0
+   M7              744529         15889            2.13%             0 /  0 /  0
+
+Setup read -101.3 ps at SS on global-route wires and the repair met it
+again. ``repair_design`` inserted 74 buffers for slew, and 121 hold buffers
+brought hold to +9.6 ps at SS and +1.9 ps at FF::
+
+   repaired at global route | slow setup WNS 38.6 TNS 0.0 hold WNS 9.6 TNS 0.0 | fast setup WNS 305.7 TNS 0.0 hold WNS 1.9 TNS 0.0
+
+The block then has 103,773 cells.
+
+Detailed route
+--------------
+
+The router (12 threads) converges slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - minutes
+     - peak memory (GB)
+   * - 0
+     - 44,050
+     - 26.9
+     - 39.3
+   * - 1
+     - 9,413
+     - 37.7
+     - 42.6
