@@ -201,7 +201,7 @@ registers at ports (``scan_in``, ``scan_out``). The stage writes the new
 order to ``build/srif/cts_chains.tsv``, which the shift simulation of the
 final netlist reads. In the second pass this gave 4,387 links between leaf
 nets out of 17,858, 62,323 um of flop-to-flop scan wire (26,272 um before),
-5,676 hold endpoints after the tree and 6,416 hold buffers, with hold met.
+5,677 hold endpoints after the tree and 6,406 hold buffers, with hold met.
 
 Earlier, on a trial database of 2,468 scan flops, the stitch stage took 4 s
 and the shift script 58 s.

@@ -69,7 +69,7 @@ What was changed for the second pass
 
    * - after the clock-tree stage, placement wires
      - first pass
-     - second pass
+     - second pass, before port buffers
    * - hold endpoints after the tree (FF, 10 ps margin)
      - 12,505
      - 5,676

@@ -103,3 +103,14 @@ The router (12 threads) converges slowly:
      - 9,413
      - 37.7
      - 42.6
+   * - 2
+     - 8,569
+     - 30.8
+     - 42.6
+
+At that rate the router would not have finished in the time left, and each
+pass removed fewer violations than the last, so the run was stopped at the
+start of its fourth pass. The route stage now writes
+``build/srif/global_route.odb`` ahead of the detailed router, so that the
+router can be started again, or run for a limited number of passes, without
+redoing global routing and its repair.

@@ -121,3 +121,12 @@ committed.
      - 0
      - 42,797 (first iteration)
      - not measured
+   * - 10-second-full-pass
+     - 013fac7
+     - detailed route, stopped after the third pass
+     - +38.6 (global route)
+     - 0
+     - +1.9 (global route)
+     - 0
+     - 8,569 (third pass)
+     - not measured
