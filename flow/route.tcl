@@ -6,8 +6,12 @@ read_constraints constraints/srif_func.sdc
 file mkdir $build/reports
 
 # GLOBAL ROUTE
-# The platform's adjustment of 0.25 on every routing layer. Without -allow_congestion the router stops on overflow.
-set_global_routing_layer_adjustment M2-M7 0.25
+# With the platform's flat 0.25 the router put 37% of M2 and 44% of M3 to use and under 18% of M4 to M7, and
+# the detailed router still had 8,569 violations after three passes of half an hour. Less of M2 and M3 moves a
+# fifth of their demand to M4 and M5 with no overflow, and read 30 ps better setup at SS.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 slack_summary "global route"
@@ -22,6 +26,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 slack_summary "repaired at global route"
+
+write_db $build/global_route.odb
 
 # DETAILED ROUTE
 detailed_route \

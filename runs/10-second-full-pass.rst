@@ -114,3 +114,42 @@ start of its fourth pass. The route stage now writes
 ``build/srif/global_route.odb`` ahead of the detailed router, so that the
 router can be started again, or run for a limited number of passes, without
 redoing global routing and its repair.
+
+Global-route adjustment trial
+-----------------------------
+
+A trial from the same tree database lowered the global router's capacity on
+M2 and M3 (adjustments 0.55 and 0.45, 0.15 on M4 to M7, now in
+``flow/route.tcl``). M2 demand fell from 314,318 to 221,720 and M3 from
+490,769 to 392,068, M4 and M5 rose to about 23%, with no overflow. Setup at
+SS read -71.7 ps before repair (-101.3 ps with the flat 0.25) and +35.0 ps
+after it, hold +13.7 ps at SS and +5.0 ps at FF. The router was limited to
+two passes (``-droute_end_iter 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations after pass
+     - flat 0.25
+     - M2 0.55, M3 0.45
+   * - first
+     - 44,050 (26.9 min)
+     - 38,589 (23.8 min)
+   * - second
+     - 9,413 (37.7 min)
+     - 7,467 (36.1 min)
+
+The markers after the second pass, from the router's report::
+
+   2676 Short M3
+   2043 Lef58EolKeepOut M2
+    523 Metal Spacing M3
+    485 Recheck M2
+    365 Lef58SpacingEndOfLine M2
+
+Of the 2,676 M3 shorts, 1,804 lie within 0.6 um of the centre of an M7
+strap column, a band that covers 24% of the area. Each M7 strap is joined to
+every rail of its net by an M2 to M7 via stack, one every 0.54 um down the
+column, and the stacks' landing shapes wall off M3 there. The adjustment
+helps a little. The next step is the grid: fewer or narrower stacks through
+M3, judged at the router's second pass. It was not run in this session.
