@@ -17,7 +17,8 @@ Python model. The block is `srif`, built in ASAP7 for 800 MHz at SS, 0.63 V,
 The RTL, the model, the testbench and the flow up to the detailed router are
 done at full size, LANES = 4. The block is not signed off. The detailed
 router does not yet converge on the full block (8,569 violations after its
-third pass, 31 to 38 minutes a pass on 12 threads), so there is no routed
+third pass, 31 to 38 minutes a pass on 12 threads; two thirds of the M3
+shorts sit at the M2-to-M7 via stacks of the supply straps), so there is no routed
 database, GDS or whole `signoff run` yet, and the leakage ECO and the hand-off
 views do not exist. Open items stand in `signoff/pending` and in the list
 below.
