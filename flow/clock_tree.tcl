@@ -408,3 +408,69 @@ proc pull_leaf_drivers {root reach} {
   return [format "leaf drivers: %s, %d moved to their loads, farthest register from its driver %.1f um before, %.1f um after" \
     $root $moved $worst_before $worst_after]
 }
+
+# A leaf net whose registers lie too far apart for one driver even at their centre gets a copy of its driver,
+# fed from the same net, for the half of its loads on the far side of the longer axis. A copy adds no stage, so
+# the two halves keep the latency of the others at their level.
+proc split_far_leaves {root reach} {
+  set block [ord::get_db_block]
+  set split 0
+  set worst 0.0
+  foreach net [tree_nets [[$block findBTerm $root] getNet] 1] {
+    set registers [register_clock_pins $net]
+    if {[llength $registers] < 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set far 0.0
+    foreach pin $registers { set far [expr {max($far, [distance $driver $pin])}] }
+    if {$far <= $reach} continue
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] -> x y
+      lappend loads [list $iterm $x $y]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set near_half [lrange $loads 0 [expr {$half - 1}]]
+    set far_half [lrange $loads $half end]
+
+    set name [$inst getName]_copy
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach load $far_half {
+      set pin [lindex $load 0]
+      $pin disconnect
+      $pin connect $output
+    }
+
+    foreach {cell half_loads} [list $inst $near_half $copy $far_half] {
+      set sx 0.0
+      set sy 0.0
+      foreach load $half_loads {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      set box [$inst getBBox]
+      $cell setLocation [expr {round($sx / [llength $half_loads] - ([$box xMax] - [$box xMin]) / 2.0)}] \
+        [expr {round($sy / [llength $half_loads] - ([$box yMax] - [$box yMin]) / 2.0)}]
+      $cell setPlacementStatus PLACED
+    }
+    incr split
+    foreach leaf [list $net $output] {
+      set leaf_driver [$leaf getFirstOutput]
+      foreach pin [register_clock_pins $leaf] { set worst [expr {max($worst, [distance $leaf_driver $pin])}] }
+    }
+  }
+  return [format "split leaves: %s, %d leaf drivers copied, farthest register of a copied leaf %.1f um" $root $split $worst]
+}

@@ -37,6 +37,13 @@ repair_clock_nets -max_wire_length 60
 foreach root {clk cfg_clk} {
   puts [pull_leaf_drivers $root 20.0]
 }
+# Nine scalar-unit registers on one leaf lay up to 41 um from their driver after the pull, and two of them read
+# 61 ps of clock-pin slew at TT on the routed block (limit 60 ps). A second round splits what one leaves too wide.
+foreach round {1 2} {
+  foreach root {clk cfg_clk} {
+    puts [split_far_leaves $root 25.0]
+  }
+}
 estimate_parasitics -placement
 
 set port_registers [port_registers]

@@ -1,7 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 SRIF_BUILD := build/srif
 SRIF_RESULTS := $(SRIF_BUILD)/results/asap7/srif/base
-SRIF_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# AO221x1, AO32x1, OAI22x1 and OA222x2 drew the detailed router's M2 end-of-line markers on the full block (41%,
+# 3.8%, 3.6% and 1.3% of marker hits against 2.4%, 0.5%, 1.1% and 0.4% of cells; runs/11-third-pass).
+SRIF_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x1_ASAP7* AO32x1_ASAP7* OAI22x1_ASAP7* \
+  OA222x2_ASAP7*
 
 # Synthesis runs in ORFS. The platform overwrites DONT_USE_CELLS, so it is given on the command line, where
 # DFFHQx4 (no scan twin) joins the list.

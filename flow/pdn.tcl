@@ -31,4 +31,39 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
 
 pdngen
+
+# V5 OF THE RAIL STACKS
+# pdngen builds V5 with an M5 enclosure of 46 nm on both axes, wider than the 24 nm M5 track. Where a stack's V4
+# and V5 stand on different rows of the M4 and M6 tracks, the M5 between them then bends (M5.AUX.3, 206 markers
+# on the routed trial of the third pass). The kit's VIA56 keeps M5 at the track's width. Stacks over the SRAMs
+# are left as built.
+set block [ord::get_db_block]
+set via56 [[ord::get_db_tech] findVia VIA56]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set swapped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set rail_vias {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via5_6_* [[$box getBlockVia] getName]]} continue
+      lassign [$box getViaXY] x y
+      set over_macro 0
+      foreach macro $macro_boxes {
+        if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} { set over_macro 1 }
+      }
+      if {!$over_macro} { lappend rail_vias $box }
+    }
+    foreach box $rail_vias {
+      lassign [$box getViaXY] x y
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $via56 $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "rail stacks: $swapped V5 vias replaced by VIA56"
 write_db build/srif/pdn.odb

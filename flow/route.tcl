@@ -38,6 +38,12 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay [get_ports scan_e
 set_false_path -setup -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 slack_summary "shift-mode hold relations added"
+# The port paths into the reset synchronizers and scan enables met hold here with 5 ps of margin on the earlier
+# routed trial and missed it by up to 28 ps once extracted (cfg_rst_n, whose first stage is the latest cfg_clk
+# register), so they get 40 ps more, by an earlier minimum arrival for this repair only.
+set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports {rst_n scan_en}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -40 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -40 [get_ports cfg_rst_n]
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
