@@ -442,7 +442,9 @@ proc split_far_leaves {root reach} {
     set near_half [lrange $loads 0 [expr {$half - 1}]]
     set far_half [lrange $loads $half end]
 
-    set name [$inst getName]_copy
+    set index 0
+    while {[$block findInst [$inst getName]_copy$index] ne "NULL"} { incr index }
+    set name [$inst getName]_copy$index
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK

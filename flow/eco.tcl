@@ -4,9 +4,7 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 
 # TRIAL BUILD
-# In a trial build (SRIF_ROUTER_PASSES set, flow/back.mk) the stage passes the routed database on unchanged. Its
-# incremental route on the third pass's two-pass database (3,897 open violations, 131 nets to route again) went to
-# 1.9 million markers and 46 GB in the router's first pass and was stopped (runs/11-third-pass).
+# In a trial build (SRIF_ROUTER_PASSES set, flow/back.mk) the stage passes the routed database on unchanged.
 if {$::env(SRIF_ROUTER_PASSES) ne ""} {
   file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
   write_db $build/eco.odb
@@ -102,6 +100,7 @@ check_placement -verbose
 # WIRES OF CHANGED NETS
 set nets_after [net_snapshot $block]
 set changed 0
+set rerouted [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $nets_after $name]} continue
@@ -109,14 +108,26 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
+  dict set rerouted $name 1
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental
+
+# The router takes every net with a guide as a net to route. With the guides of the whole block in place, its
+# first pass laid new wires over the old ones (1.9 million markers), so only the nets that lost their wires keep
+# their guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $rerouted [$net getName]]} { $net clearGuides }
+}
 file mkdir $build/reports
-detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+if {$changed} {
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+} else {
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 # FILL
