@@ -40,11 +40,11 @@ endef
 $(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl \
   scripts/scan_check.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,route,$(SRIF_BUILD)/cts.odb flow/route.tcl $(SRIF_BACK_COMMON)))
-$(eval $(call srif_back_stamp,eco,$(SRIF_BUILD)/route.odb flow/eco.tcl $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,eco,$(SRIF_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/eco.odb flow/finish.tcl flow/corners.tcl))
 $(eval $(call srif_back_stamp,route_timing,$(SRIF_FINAL)/final.odb flow/route_timing.tcl flow/clock_tree.tcl \
   $(SRIF_BACK_COMMON) constraints/srif_shift.sdc))
-$(eval $(call srif_back_stamp,gds,$(SRIF_FINAL)/final.def flow/stream.sh $(SRIF_KIT)/KLayout/asap7.lyt))
+$(eval $(call srif_back_stamp,gds,$(SRIF_FINAL)/final.def flow/stream.sh flow/def_stubs.py $(SRIF_KIT)/KLayout/asap7.lyt))
 
 # STAGES
 define srif_back_stage

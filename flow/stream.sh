@@ -18,12 +18,19 @@ python=${PYTHON_EXE:-python3}
     "$kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
     "$kit/lef/fakeram_256x128.lef"
 
+# ZERO-EXTENSION STUBS
+# The router ends some wires with a stub shorter than the wire's half width and no end extension, inside the
+# extension of the segment before it. KLayout draws such a run as one path that ends at the stub, so the GDS
+# lost that extension (13 M2 ends missing against the database on the fourth pass). The stub adds nothing to
+# the database's wiring, so the streamed copy of the DEF leaves it out.
+"$python" "$(dirname "$0")/def_stubs.py" "$final/final.def" "$final/stream.def"
+
 # STREAM
 # The kit ships no layout for the SRAM, so its cell stays empty, as the platform allows.
 rm -f "$final/final.gds"
 GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz \
   -rd design_name=srif \
-  -rd in_def="$final/final.def" \
+  -rd in_def="$final/stream.def" \
   -rd in_files="$kit/gds/asap7sc7p5t_28_L_220121a.gds $kit/gds/asap7sc7p5t_28_R_220121a.gds $kit/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file= \
   -rd out_file="$final/final.gds" \

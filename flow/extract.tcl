@@ -1,0 +1,5 @@
+read_db $::env(SRIF_BUILD)/route.odb
+set_thread_count $::env(SRIF_THREADS)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SRIF_BUILD)/eco.spef
