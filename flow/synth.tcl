@@ -16,21 +16,40 @@ if { $::env(SYNTH_HIERARCHICAL) } {
   }
   synth -flatten -run coarse:fine {*}$synth_args
 } else {
-  synth -flatten -run :fine {*}$synth_args
+  synth -flatten -run :coarse {*}$synth_args
+  yosys proc
+  flatten
+
+  # Each register's own wire is marked so that opt_clean keeps it, and not an alias such as a select with a
+  # constant index, as the name of the net that the flip-flop drives.
+  setattr -set rtl_register 1 t:*dff* {%co1:+[Q]} w:* %i
+  synth -flatten -run coarse:fine {*}$synth_args
 }
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# FINE SYNTHESIS
+# The RTL check starts a register without reset at 0, so it cannot pair one that bit-level passes remove because
+# its input is a constant 1 (u_reduce.u_tree_fma.tree_carry[49]). A zero initial value keeps such registers up to
+# mapping. Aliases are purged first so that the value lands on the register's own wire.
+opt -fast -full
+memory_map
+opt -full
+opt_clean -purge
+setundef -zero -init t:\$dff t:\$dffe
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast
 chformal -remove
 delete t:\$print
 opt -purge
+attrmap -remove init
 
 # Registers keep their RTL names, which the equivalence check matches.
 splitnets
 renames -wire t:*DFF*
+setattr -unset rtl_register a:rtl_register
 
 # CLOCK GATES
 # A synchronous reset that overrides the enable is folded into the data and the enable first, so the reset also
