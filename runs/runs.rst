@@ -139,3 +139,12 @@ committed.
      - 0
      - 3,897 router markers (3,072 in sign-off's count), 242 deck markers in 96 of 480 windows
      - 15,954
+   * - 12-fourth-pass
+     - 12ae323
+     - full route (zero router violations), Vt-swap ECO, GDS, whole sign-off run
+     - +81.6 (extracted)
+     - 0
+     - -1.5 (extracted, 1 endpoint)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 16,013
