@@ -1,7 +1,7 @@
 # SIZE AND KIT
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling, twice the planned 50,000 placed cells
+cells = 100000                       # planned size; the first synthesis at 4 lanes gave 96,829 cells
 
 # CLOCKS BY MODE
 [[timing.clock]]
@@ -91,3 +91,8 @@ top_supply_layer = "M9"              # power on M8 and M9
 [[goal]]
 figure = "bench_retri_cycles"        # 63 states, 32 stack rows, 4 lanes
 max = 48000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # die at 54% starting utilization of the frozen netlist, rows rounded
+max = 46500
