@@ -106,41 +106,6 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "eco: $total cells swapped to RVT"
 
-# M5 PATCHES OF THE RAIL STACKS
-# Where a stack's V4 and V5 stand on different M4 and M6 track rows, pdngen joins them on M5 with a patch of the
-# track's width and a second one 46 nm wide around V5, and the M5 bends where the two meet (M5.AUX.3, 204
-# markers on the fourth pass's GDS). The wide patch is cut back to the track's width, which takes metal away
-# and adds none.
-set m5 [[ord::get_db_tech] findLayer M5]
-set trimmed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set narrow {}
-    set wide {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
-      set width [expr {[$box xMax] - [$box xMin]}]
-      if {$width == 24} { lappend narrow $box }
-      if {$width == 46} { lappend wide $box }
-    }
-    foreach box $wide {
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach other $narrow {
-        if {([$other xMin] + [$other xMax]) / 2 != $center} continue
-        if {[$other yMax] != [$box yMin] && [$other yMin] != [$box yMax]} continue
-        set shape [$box getWireShapeType]
-        set y1 [$box yMin]
-        set y2 [$box yMax]
-        odb::dbSBox_destroy $box
-        odb::dbSBox_create $swire $m5 [expr {$center - 12}] $y1 [expr {$center + 12}] $y2 $shape
-        incr trimmed
-        break
-      }
-    }
-  }
-}
-puts "eco: $trimmed M5 patches of rail stacks cut to the track's width"
-
 # Footprints and signal wires are unchanged, so the router's report stands.
 file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 write_db $build/eco.odb
