@@ -22,8 +22,13 @@ global_route -start_incremental
 # (limit 320 ps) on nets that met the limit on global-route wires.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# 5 ps of margin here: the scan inputs sit at about 12 ps of hold slack and must not each take a buffer.
-repair_timing -hold -hold_margin 5
+# Hold margin of 10 ps. On the fourth pass's endpoints under 40 ps, hold at FF read 0.7 ps worse extracted than
+# on global-route wires at the median, and more than 8 ps worse at 0.6% of them (134 of 21,493, up to 35 ps).
+# With 5 ps one scan link read +6.6 on global-route wires and -1.5 extracted. With 10 ps, none of those endpoints
+# would miss once extracted, and 161 lie under the margin on global-route wires (3 under 5 ps).
+set hold_margin 10
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT-MODE HOLD
 # The functional SDC holds scan_en at 0 and gives the reset inputs no hold relation, so the repair above does not
@@ -44,7 +49,8 @@ slack_summary "shift-mode hold relations added"
 set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports {rst_n scan_en}]
 set_input_delay {*}[at_mean_arrival cfg_clk] -min -40 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival cfg_clk] -min -40 [get_ports cfg_rst_n]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+puts "hold repaired: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added at $hold_margin ps of margin"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
