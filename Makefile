@@ -36,3 +36,5 @@ ci: model-test cases-check unit xcheck check-bench ci-flow early
 
 include flow/flow.mk
 -include flow/back.mk
+include flow/picture.mk
+include flow/handoff.mk
