@@ -247,6 +247,12 @@ STATUS fields:
 IRQ fields: bit 0 is done pending, bits 15:8 count completed commands modulo
 256. Writing 1 to bit 0 clears done pending.
 
+CYCLES is the duration of the last completed command in ``clk`` cycles. The
+count starts in the cycle after the core performs the command's CMD write and
+ends with the cycle at whose end done pending is set, so it covers the cycles
+in which STATUS shows that command busy. Every completion loads CYCLES, an
+abort included.
+
 Result codes:
 
 .. list-table::
@@ -338,6 +344,42 @@ the first beat with an error in an APPEND (INPUT before FRAMING within one
 beat). When one reflection both overflows and meets the range limit,
 which of OVERFLOW and RANGE is reported is free. An APPEND that hits an error still takes all of its m x 16 beats
 and completes after the last one.
+
+The duration of a command depends on its data in general. At LANES = 4 it is
+fixed for a RETRI in which every reflection is skipped. Reflection j is
+skipped when S, the reduced sum of squares of stack column j, is zero (see
+the specification, Householder reflection). That holds for every j < n when
+m = 0, or when stack columns 0 to n-1 hold only zeros or values whose squares
+flush to zero. Such a RETRI loads CYCLES with 6 + (80 + 4P) n plus the sum of
+j mod 4 over j = 0 to n-1, where P = max(ceil(m / 4), 5). With m up to 20
+this gives 6, 106, 818, 1,630 and 6,399 cycles at n = 0, 1, 8, 16 and 63.
+The count is made up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - wake and dispatch, end of the reflection loop, finish and completion
+     - 6, once
+   * - set-up, start and step to the next column, for each reflection
+     - 3
+   * - partials of word j div 4, issued in P row slots of four cycles by
+       every lane (the lane's ceil(m / 4) rows, padded to five so that a
+       pass of the reduction tree ends before the next word arrives)
+     - 4P
+   * - stack read, operand register and multiply-add in the lanes
+     - 9
+   * - reduction tree up to S of column j, which enters the tree j mod 4
+       cycles after the first column of its word
+     - 17 + (j mod 4)
+   * - zero test of S in the scalar unit and the skip
+     - 2
+   * - drain of the partials of later words that are already issued
+     - 49
+
+Other RETRIs, and other lane counts, have no fixed duration here. The
+specification's cycle budget gives an estimate for them.
 
 Row input
 ---------

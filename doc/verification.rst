@@ -67,8 +67,11 @@ files. The reset sweeps are coded in the bench.
    * - ``+test=commands``
      - Every command at n = 0, 1 and 63, +0 and -0 diagonals, a stack of 0
        and of 64 rows, the refusals BUSY, OPCODE, PARAM and INVALID, an
-       arithmetic abort and READ with n = 0.
-     - Interface: Registers, Commands, When requests meet.
+       arithmetic abort and READ with n = 0. CYCLES is read in full after
+       three RETRIs in which every reflection is skipped: n = 0, n = 63 with
+       an empty stack, and n = 5 with 24 rows (six a lane) whose state
+       columns are zeros of both signs.
+     - Interface: Registers (CYCLES), Commands, When requests meet.
    * - ``+test=reorder``
      - A pose dropped from 63 states, a window grown from 15 states, a drop
        followed by an insert, a drop at n = 60, and a map write during
@@ -77,8 +80,9 @@ files. The reset sweeps are coded in the bench.
    * - ``+test=errors``
      - NaN and infinity at the row input, NaN at beat 21 of APPEND 4
        followed by a clean APPEND, ``rin_last`` early and missing, overflow,
-       both ends of the column-norm range, and exact ties in
-       t = mul(w, scale), which must round to even.
+       both ends of the column-norm range, exact ties in
+       t = mul(w, scale), which must round to even, and zero lane partials
+       of both signs.
      - Interface: Result codes, Commands (an abort). Specification:
        Arithmetic.
    * - ``+test=backpressure``
@@ -362,9 +366,9 @@ Results
 -------
 
 The last run on the RTL passed every run. Times are CPU seconds of sign-off's
-bench build, run one at a time, 27.9 s in all. They vary by up to half with
+bench build, run one at a time, 28.1 s in all. They vary by up to half with
 the load of the machine. Sign-off's bench check, with three runs in
-parallel, passed the same ten runs with 28.6 s in all.
+parallel, passed the same ten runs with 20.0 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +387,7 @@ parallel, passed the same ten runs with 28.6 s in all.
      - 6.7
    * - ``test=errors``
      - pass
-     - 0.9
+     - 1.1
    * - ``test=backpressure``
      - pass
      - 0.8
@@ -409,16 +413,46 @@ RTL. They are not part of the sign-off runs.
 Mutants and coverage
 --------------------
 
-Sign-off's mutant check, with its default draw, catches 25 of the 30 mutants
-drawn over all modules (83%, the bar is 85%) and 18 of the 20 drawn in control
-logic (90%, the bar is 70%). The runs reach 96.6% of the RTL's lines (1,384 of
-1,432) and 96.5% of its branches (632 of 655).
+Sign-off's mutant check, with its default draw, catches 26 of the 30 mutants
+drawn over all modules (86.7%, the bar is 85%) and 19 of the 20 drawn in
+control logic (95%, the bar is 70%). Three more in all modules and two more in
+control logic were proved equivalent. The runs reach 96.6% of the RTL's lines
+(1,384 of 1,432) and 96.5% of its branches (632 of 655). Every bench run
+passed on the RTL in the same sign-off run.
+
+The CYCLES reads in the commands run were added for a mutant that never sets
+``skip_now`` in the sequencer. The skip is then taken one cycle later through
+``resolved`` and ``scalar_skip``, so each skipped reflection takes one cycle
+more. The interface specification gives the duration of a RETRI in which every
+reflection is skipped, and the model computes it. The mutant gives 6,462
+cycles for 6,399 at n = 63 and 537 for 532 at n = 5, and the commands run
+fails on both reads. The read at n = 0 has no reflection and passes under the
+mutant.
 
 The ties in the errors run were added for a mutant that gives a zero addend
 of the reduction's multiply-add a hidden bit. Since t = mul(w, scale) always
 has the addend -0, the mutant moves every exact tie in t away from zero. The
 errors run then fails on the first beat of the factor (0xBF800000 for
 0xBF7FFFFF in column 1).
+
+The zero lane partials in the errors run were added for a mutant that lets
+lane 1's multiply-add keep the sign of an exact zero from an idle cycle. A
+zero W[c] reaches the factor only where R[j][c] is -0 under a positive
+diagonal, because w[c] = fma(v0, R[j][c], W[c]) then takes the sign of W[c]
+and the update of R[j][c] inverts it. The run builds that state with the
+arithmetic rules alone:
+
+- A first RETRI on the row (-2^-20, 2^-105, ...) leaves a diagonal of -2^-20
+  and 2^-105 in columns 1 to 4 and 63 of row 0.
+- A second RETRI on the row (4, 0, ...) gives a diagonal of 4 and an exact
+  update result of -2^-127 in those columns, which is flushed to -0.
+- A third RETRI has one row in each lane. Every product in column 1 is -0,
+  so R[0][1] must come out as +0. In each later column one lane's product is
+  +0, so those entries must stay -0.
+
+The mutant gives -0 in column 1 (0x80000000 for 0x00000000 in the first
+factor beat). In the model, forcing any one lane's zero partial to either
+sign changed row 0 of the factor.
 
 We found no stimulus at the ports for the other survivors:
 
@@ -444,25 +478,12 @@ We found no stimulus at the ports for the other survivors:
        core is busy. The one-cycle pulse on ``core_ack``, and its copy
        through the synchronizer, are then over before the reset ends, and
        the reset holds ``reg_ack`` and the crossing low.
-   * - ``srif_seq.sv``, line 387
-     - ``skip_now`` never set
-     - The skip is then taken one cycle later through ``resolved`` and
-       ``scalar_skip``. Only CYCLES and the completion time change, by one
-       cycle for each skipped reflection (826 against 818 cycles for a
-       RETRI with eight skipped reflections), and the specification fixes
-       neither.
    * - ``srif_fma.sv``, line 239, scalar unit
      - the group propagate of bits 30 to 0 lost
      - Only the sum plus one uses it, and that is selected only for a
        subtraction. The scalar unit never subtracts, because
        R[j][j]^2 + S, -alpha + R[j][j] and alpha v0 + (-0) always add terms
        of one sign.
-   * - ``srif_fma.sv``, line 209, lane 1
-     - ``align_zero_sign`` loaded while ``valid_1`` is low
-     - It changes only the sign of an exact zero in lane 1. Such a sign
-       reaches the factor only where R[j][c] is -0, which takes an underflow
-       in an earlier update. We did not build that case, since the control
-       bar is met.
    * - ``srif_lane.sv``, line 253, lane 3
      - ``issue_word`` loaded in every cycle
      - ``p3_word`` changes only in the cycles in which ``p3_valid`` is high,
@@ -477,8 +498,11 @@ Not checked
   of ``irq_done`` is timed only against an IRQ read that showed done pending
   and against the end of a configuration reset.
 - A held access is not timed, only bounded by the handshake limit.
-- CYCLES and the duration of a command are not compared with an expected
-  value, because the specification gives only estimates.
+- CYCLES is compared with an expected value only after a RETRI in which
+  every reflection is skipped, the one case for which the interface
+  specification fixes it, and only at LANES = 4. Cases generated for 3 or 5
+  lanes read it under a zero mask. The durations of other commands have
+  only estimates.
 - The reset sweep has no data model. It compares no factor data and checks
   STATUS only where its value follows from the reset or from the access.
 - Where the Resets section leaves the outcome free, the sweep accepts either

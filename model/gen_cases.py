@@ -109,8 +109,18 @@ class Case:
         return refusal
 
     def check(self, address, mask=FULL):
-        self.op(READ, address=address, mask=mask, data=self.model.read_register(address) & mask)
+        value = self.model.read_register(address)
+        if value is None:
+            assert mask == 0, "CYCLES has no expected value here"
+            value = 0
+        self.op(READ, address=address, mask=mask, data=value & mask)
         self.cycles += ACCESS_CYCLES
+
+    def check_cycles(self):
+        """CYCLES in full where the specification gives its value, which it does only at LANES = 4."""
+        known = self.model.read_register(sm.CYCLES) is not None
+        assert known or self.lanes != 4
+        self.check(sm.CYCLES, FULL if known else 0)
 
     def status(self, settled=True):
         """STATUS check; unsettled hides what a completion may change by the time of the read."""
@@ -178,7 +188,8 @@ class Case:
         if opcode == sm.APPEND:
             return 24 * (word >> 16 & 0x7F)
         if opcode == sm.RETRI:
-            return reflection_cycles(model.n, self.rows_before, self.lanes)
+            exact = model.running[1]["cycles"]
+            return exact if exact is not None else reflection_cycles(model.n, self.rows_before, self.lanes)
         if opcode == sm.REORDER:
             n_map = word >> 8 & 0x3F
             return self.n_before * 32 + ZEROING_CYCLES + reflection_cycles(n_map, self.n_before, self.lanes) + model.n * 16
@@ -304,6 +315,7 @@ def commands(case):
     residual_only = case.rows(2, 0)
     case.append(residual_only)
     case.retri()
+    case.check_cycles()
     case.read_factor()
     case.interrupt()
 
@@ -331,7 +343,19 @@ def commands(case):
 
     # stack of 0 rows: every reflection skipped
     case.retri()
+    case.check_cycles()
     case.read_factor(random_ready=True)
+
+    # zero state columns in 24 stack rows, six a lane: every reflection skipped
+    case.clear(5)
+    rows = []
+    for index in range(24):
+        row = [fp.NEGATIVE_ZERO if (index + column) % 3 == 0 else fp.POSITIVE_ZERO for column in range(sm.COLUMNS)]
+        row[sm.RESIDUAL] = float_bits([0.25 * (index - 11)])[0]
+        rows.append(row)
+    case.append(rows)
+    case.retri()
+    case.check_cycles()
 
     # stack of 64 rows, split over two APPENDs, and the PARAM refusals around it
     case.clear(4)
@@ -504,6 +528,36 @@ def errors(case):
     case.append([row])
     case.retri()
     assert model.factor[0][1] == float_bits([-1.0 + 2.0 ** -24])[0]
+    case.read_factor()
+
+    # zero lane partials of both signs
+    # A zero W[c] reaches the factor only through R[j][c] = -0 under a positive diagonal, which the first two
+    # RETRIs build by a flush from -2^-127. In the third, every product of column 1 is -0, and each later
+    # column has one lane's +0.
+    signed = [1, 2, 3, 4, sm.RESIDUAL]
+    case.clear(5)
+    row = [fp.POSITIVE_ZERO] * sm.COLUMNS
+    row[0] = float_bits([-2.0 ** -20])[0]
+    for column in signed:
+        row[column] = float_bits([2.0 ** -105])[0]
+    case.append([row])
+    case.retri()
+    row = [fp.POSITIVE_ZERO] * sm.COLUMNS
+    row[0] = float_bits([4.0])[0]
+    case.append([row])
+    case.retri()
+    assert all(model.factor[0][column] == fp.NEGATIVE_ZERO for column in signed)
+    rows = []
+    for stack_row, pivot in enumerate([1.5, 0.75, 2.0, 1.25]):
+        row = [fp.POSITIVE_ZERO] * sm.COLUMNS
+        row[0] = float_bits([pivot])[0]
+        for index, column in enumerate(signed):
+            row[column] = fp.POSITIVE_ZERO if index == stack_row + 1 else fp.NEGATIVE_ZERO
+        rows.append(row)
+    case.append(rows)
+    case.retri()
+    assert model.factor[0][1] == fp.POSITIVE_ZERO
+    assert all(model.factor[0][column] == fp.NEGATIVE_ZERO for column in signed[1:])
     case.read_factor()
 
     # normal operation again

@@ -82,6 +82,14 @@ def status_word(busy, valid, result, refusal, m, n):
     return int(busy) | int(valid) << 2 | result << 4 | refusal << 8 | m << 12 | n << 20
 
 
+def skipped_retri_cycles(n, m, lanes):
+    """CYCLES of a RETRI in which every reflection is skipped, None where the specification gives no figure."""
+    if lanes != 4:
+        return None
+    slots = max(-(-m // lanes), 5)
+    return 6 + sum(80 + 4 * slots + j % 4 for j in range(n))
+
+
 class Abort(Exception):
     def __init__(self, code):
         super().__init__(code)
@@ -183,6 +191,7 @@ class SrifModel:
         self.refusal = 0
         self.pending = False
         self.count = 0
+        self.cycles = 0
         self.running = None
         self.output = []
 
@@ -199,12 +208,15 @@ class SrifModel:
         return status_word(self.busy, self.valid, self.result, self.refusal, self.m, self.n)
 
     def read_register(self, address):
+        """Register value; CYCLES is None after a command whose duration the specification leaves open."""
         if address == ID:
             return ID_VALUE
         if address == STATUS:
             return self.status()
         if address == IRQ:
             return int(self.pending) | self.count << 8
+        if address == CYCLES:
+            return self.cycles
         if MAP <= address < MAP + MAP_ENTRIES:
             return self.map[address - MAP]
         return 0
@@ -285,6 +297,7 @@ class SrifModel:
         else:
             self.output = [word for row in self.factor[:self.n] for word in row_to_words(row)]
             outcome = {"result": OK}
+        outcome.setdefault("cycles", None)
         self.running = (opcode, outcome)
         return 0
 
@@ -311,13 +324,15 @@ class SrifModel:
         return {"m": 0, "valid": False, "result": code}
 
     def retriangulate(self):
+        reflected = False
         try:
             if self.m:
                 for j in range(self.n):
-                    self.reflector.reflect(self.factor[j], self.stack, self.m, j)
+                    reflected |= self.reflector.reflect(self.factor[j], self.stack, self.m, j)
         except Abort as error:
             return self.abort(error.code)
-        return {"m": 0, "result": OK}
+        cycles = None if reflected else skipped_retri_cycles(self.n, self.m, self.lanes)
+        return {"m": 0, "result": OK, "cycles": cycles}
 
     def reorder(self, n_map, k):
         # gather

@@ -360,6 +360,32 @@ def test_low_end_skips_without_error():
     assert unit.factor[1] == [fp.POSITIVE_ZERO] * 64
 
 
+@pytest.mark.parametrize("n, rows, cycles", [(0, 0, 6), (1, 0, 106), (8, 0, 818), (16, 0, 1630), (63, 0, 6399),
+                                              (5, 20, 512), (5, 24, 532), (16, 32, 1822), (63, 64, 9171)])
+def test_cycles_of_retri_with_every_reflection_skipped(n, rows, cycles):
+    zero_rows = [[fp.POSITIVE_ZERO] * 63 + [to_bits([1.5])[0]] for _ in range(rows)]
+    unit = unit_with_rows(4, n, zero_rows) if rows else sm.SrifModel(4)
+    if not rows:
+        assert unit.run(sm.clear(n)) == 0
+    assert unit.run(sm.retri()) == 0
+    assert unit.read_register(sm.CYCLES) == cycles
+
+
+def test_cycles_open_unless_every_reflection_is_skipped():
+    rng = np.random.default_rng(RNG_SEED + 13)
+    unit = sm.SrifModel(4)
+    assert unit.read_register(sm.CYCLES) == 0
+    assert unit.run(sm.clear(4)) == 0
+    assert unit.read_register(sm.CYCLES) is None
+    unit = unit_with_rows(4, 4, random_rows(rng, 3, 4))
+    assert unit.run(sm.retri()) == 0
+    assert unit.read_register(sm.CYCLES) is None
+    assert sm.SrifModel(3).run(sm.retri()) == 0
+    unit = sm.SrifModel(5)
+    assert unit.run(sm.retri()) == 0
+    assert unit.read_register(sm.CYCLES) is None
+
+
 def test_append_input_error_takes_all_beats():
     rng = np.random.default_rng(RNG_SEED + 9)
     rows = random_rows(rng, 6, 10)
