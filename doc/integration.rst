@@ -1,60 +1,354 @@
 SRIF unit integration notes
 ===========================
 
-The SRIF unit is a hard block with eight SRAMs inside, two clocks, two
-resets, two 128-bit streams and a register port. These notes cover what the
-chip must provide around it. The port list, registers and command rules are
-in the interface specification.
+The SRIF unit is a hard block in ASAP7 with eight fakeram_256x128 SRAMs
+inside. It has a 128-bit row input on the west edge, a 128-bit factor output
+on the east edge, and a request/acknowledge register port with a done
+interrupt on the north edge. Clocks, resets and scan are on the south edge.
+The core runs at 800 MHz and the register port at 200 MHz, and the unit
+crosses between the two clocks itself. Ports, registers and command rules
+are in the interface specification. These notes give what the chip needs
+around the block.
 
-Clocks and resets
+Figures that come from a layout are marked with their run. For now they are
+those of run 12-fourth-pass, which is not signed off: one hold endpoint at FF
+misses by 1.5 ps, and the leakage ECO has not run. The release run's figures
+will replace them.
+
+Operation
+---------
+
+1. After a core reset, the host reads STATUS. The access is acknowledged once
+   the unit has zeroed its memories.
+2. The host writes CLEAR with the window size, waits for ``irq_done`` and
+   clears it in IRQ.
+3. For each frame the host writes APPEND m and lets the row source send m
+   rows, then RETRI (or MAP and REORDER when the window changes), then READ,
+   while the sink takes n x 16 beats. After each command it waits for
+   ``irq_done``, clears it and checks STATUS.result.
+4. A command written while another runs is refused. STATUS.refusal gives the
+   reason by the time ``reg_ack`` of the write rises.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the database
+of the leakage ECO (sign-off configuration ``srif_vt``), the last step of the
+flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the layout that sign-off checks. The SRAM cells are empty, because
+       the kit has no layout for fakeram_256x128, and DRC and LVS took them
+       as their LEF pins.
+   * - LEF abstract
+     - outline, signal pins on their edges, obstructions on M1 to M7, VDD
+       and VSS pins on the M9 straps
+   * - Verilog
+     - flat netlist, once without and once with supply pins
+   * - Liberty
+     - port timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 25 C), in
+       functional mode, from extracted parasitics
+   * - SPEF
+     - parasitics for SS and for FF. The kit has one set of extraction rules,
+       so both files hold the same resistances and capacitances.
+   * - SDC
+     - ``func`` and ``shift`` modes with every value resolved, sourcing no
+       other file
+
+Outline, pins and supply
+------------------------
+
+The die is 192.24 x 240.84 um, 46,299 um2 (run 12-fourth-pass). Signals use
+M1 to M7. The supply pins are 19 VDD and 19 VSS straps on M9, 1.6 um wide
+over the die's full height, 10 um apart for each net with VDD and VSS
+alternating (run 12-fourth-pass). The chip's grid lands on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um, run 12-fourth-pass)
+   * - ``rin_data``, ``rin_valid``, ``rin_last``, ``rin_ready``
+     - west
+     - M4
+     - y 65.1 to 91.8
+   * - ``fout_data``, ``fout_valid``, ``fout_last``, ``fout_ready``
+     - east
+     - M4
+     - y 142.2 to 154.7
+   * - ``reg_*``, ``irq_done``
+     - north
+     - M5
+     - x 97.2 to 125.9
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``
+     - south
+     - M5
+     - x 97.3 to 98.1
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 2.2 to 145.4, four chains below each lane channel
+
+Port budgets
+------------
+
+Every budget runs from 0 ps (minimum) to the value below (maximum). It counts
+from the mean clock arrival at the block's registers, not from the clock pin.
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs loaded with 10 fF. Every
+output comes from a flop next to its pin and every input goes into one, except
+``fout_ready``, which drives the output stage's load enable directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+     - clock
+   * - ``rin_*``, ``fout_*``
+     - ``func``
+     - 560 ps
+     - 680 ps
+     - ``clk``
+   * - ``reg_*``, ``irq_done``
+     - ``func``
+     - 2.0 ns
+     - 2.0 ns
+     - ``cfg_clk``
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (chain 15 on
+       ``cfg_clk``)
+     - ``func``
+     - 560 ps
+     - 680 ps
+     - ``clk``
+   * - ``rst_n``, ``cfg_rst_n``
+     - ``func``
+     - asynchronous, at most 1.25 ns and 5.0 ns to the synchronizer
+     -
+     -
+   * - every port
+     - ``shift``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 ns clocks
+
+Sign-off measured the mean clock arrival at the registers, which the budgets
+count from, as follows (run 12-fourth-pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 500 ps
+     - 371 ps
+     - 300 ps
+   * - ``cfg_clk``
+     - 242 ps
+     - 187 ps
+     - 158 ps
+
+Registers at ports lie within 53.1 ps of that mean at SS, against 62.5 ps
+allowed (run 12-fourth-pass).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``cfg_clk``
+     - held
+   * - ``func``
+     - 1.25 ns (800 MHz)
+     - 5.0 ns (200 MHz)
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` = 1, ``scan_en`` free and timed
+
+The setup uncertainty is 40 ps on ``clk`` and 150 ps on ``cfg_clk``, and the
+hold uncertainty 10 ps on both, in both modes. Sign-off times both modes at SS
+(0.63 V, 100 C), TT and FF (0.77 V, 25 C), with 5% derates early and late on
+cells and nets and 10% on the SRAMs. The two clocks are asynchronous to each
+other. Both run while the unit idles, as the idle figure assumes, and both
+must run while either reset is asserted.
+
+Resets
+------
+
+Both resets are asynchronous and active low at the pins, and each is
+synchronized in its own domain. The chip can assert and release them at any
+time, with the clocks running, for at least the length below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles (40 ns)
+     - the core domain. A running command is aborted without a completion,
+       done pending and the completion count are cleared (``irq_done``
+       falls), n = 0, m = 0, the factor is valid, the map is MAP[j] = j,
+       and result, refusal and CYCLES are 0. After the reset the unit zeroes
+       all eight SRAMs in 256 cycles and holds core register accesses until
+       then. ``rin_ready`` and ``fout_valid`` are low from the third ``clk``
+       edge after ``rst_n`` falls.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (40 ns)
+     - the register bridge. ``reg_ack`` and ``irq_done`` drop from the third
+       ``cfg_clk`` edge, and an access in flight ends without an
+       acknowledge. The core and its command go on, and a completion that
+       the host has not cleared raises ``irq_done`` again within 4
+       ``cfg_clk`` cycles after the reset ends.
+   * - both
+     - both lengths, in either order or together
+     - as ``rst_n``, and ``irq_done`` stays low
+
+The row source and the factor sink must be reset with ``rst_n``. A core reset
+ends an APPEND or a READ at any beat, and a source that kept its place would
+send the rest of a row as the start of the next APPEND. The interface
+specification states what each reset does to an access in flight.
+
+Clock-domain crossing
+---------------------
+
+The chip needs no synchronizer between the two clocks. A register access
+crosses from ``cfg_clk`` to ``clk`` by a four-phase level handshake through
+two-flop synchronizers, with address and data held while the request is up.
+The core's acknowledge and done pending cross back as levels through
+synchronizers, and the read data is held until the request falls. An access
+to ID takes 2 ``cfg_clk`` cycles from request to acknowledge, and an access
+to a core register 6, or 7 when a synchronizer resolves late.
+
+Chip timing must treat ``clk`` and ``cfg_clk`` as asynchronous. Inside the
+block every crossing path is bounded to one core period (1.25 ns) with no
+hold relation. Sign-off's crossing check found 77 crossings and passed (run
+12-fourth-pass).
+
+Power and IR drop
 -----------------
 
-- ``clk`` is the 800 MHz core clock and ``cfg_clk`` the 200 MHz configuration
-  clock. They are asynchronous to each other, and the unit crosses between
-  them itself. Both keep running while the unit is idle, and the idle power
-  figure assumes so.
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
-  inside. They must be held for at least 32 ``clk`` cycles and 8 ``cfg_clk``
-  cycles, with the clocks running.
-- The row source (feature marginalization) and the factor sink (back
-  substitution) must be reset with ``rst_n``. A core reset ends an APPEND or
-  READ at any beat, and a source that kept its place would send the rest of a
-  row as the start of the next APPEND.
-- The host may reset the configuration domain alone. A completion that it has
-  not cleared is signalled again after the reset.
+The workload is the testbench run ``test=workload``, 264 us of commands
+including a 63-state, 32-row RETRI, simulated on the final netlist and taken
+at TT with extracted parasitics.
 
-Host sequence
--------------
+.. list-table::
+   :header-rows: 1
 
-1. After a core reset, wait until a read of STATUS is acknowledged (the unit
-   holds core register accesses while it zeroes its memories).
-2. Write CLEAR with the window size, wait for ``irq_done``, clear it.
-3. For each frame: write APPEND m and start the row source with m rows; wait
-   for ``irq_done``, clear it, and check STATUS.result; write RETRI, or load
-   MAP and write REORDER when the window changes; wait, clear, check; write
-   READ and let the sink take n x 16 beats.
-4. A write to CMD is refused while a command runs. STATUS.refusal tells why,
-   by the time the write's ``reg_ack`` rises.
+   * - figure
+     - value (run 12-fourth-pass)
+     - how
+   * - whole block, workload
+     - 62.0 mW
+     - sign-off power check
+   * - of it, SRAMs (estimate)
+     - 40.6 mW
+     - their typical Liberty and 3 mW each at full access
+   * - of it, standard cells
+     - 21.5 mW
+     - sign-off power check
+   * - standard cells, busy (63-state RETRI)
+     - 24.2 mW
+     - idle-ratio script on the final database
+   * - standard cells, idle (no command, both clocks running, clock tree
+       included)
+     - 1.59 mW, 6.6% of busy
+     - idle-ratio script on the final database
+   * - leakage before the leakage ECO
+     - 0.18 mW standard cells, 1.03 mW SRAMs (estimate)
+     - sign-off power check, by instance
+   * - leakage after the leakage ECO
+     - not measured yet
+     -
 
-Physical
---------
+The idle figure leaves out the SRAMs, whose clocks are gated off while the
+unit idles. Their typical Liberty gives them 1.03 mW of leakage, which stays.
 
-- Row input pins are on the west edge, factor output pins on the east edge,
-  and the register port and interrupt on the north edge. Clocks, resets and
-  scan are on the south edge.
-- Signals use M1 to M7. The block's supply pins are its M8 and M9 straps, and
-  the chip's grid should land on the M9 straps at the block's bump pitch.
-- Input ports are timed with a BUFx4 driver and outputs with a 10 fF load.
-  The streams have 560 ps of input delay and 680 ps of output delay against
-  ``clk``, the register port 2.0 ns each way against ``cfg_clk``.
+Static IR drop was analysed at the workload's power with ideal supplies at
+modelled bumps on a 50 um pitch (120 VDD and 72 VSS points on the M9 straps,
+as the specification's power grid section sets out).
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-- Scan shift runs at 100 MHz with ``test_mode`` = 1. There are 16 chains,
-  ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the ``cfg_clk`` flops and
-  the others the ``clk`` flops. The scan flops have only an inverted output,
-  so a chain inverts its data an odd or even number of times. The shift
-  check gives each chain's polarity.
-- In test mode both reset synchronizers are bypassed, so the reset pins act
-  directly.
+   * - rail
+     - drop in the block (run 12-fourth-pass)
+     - share of the 2% limit
+   * - VDD
+     - 9.27 mV, 1.32%
+     - 66%
+   * - VSS
+     - 12.8 mV, 1.83%
+     - 92%
+
+The chip's drop down to the M9 straps adds to these. With 2% per rail for the
+whole chip, the chip's grid keeps 0.68% on VDD and 0.17% on VSS.
+
+Scan and test controls
+----------------------
+
+The block is full scan with 16 chains, each of one clock domain, and no
+lockup latches. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The
+scan flop has only an inverted output, so a chain of odd length inverts its
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (run 12-fourth-pass)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 11, 13
+     - ``clk``
+     - 1,187
+     - inverted
+   * - 12, 14
+     - ``clk``
+     - 1,186
+     - not inverted
+   * - 15
+     - ``cfg_clk``
+     - 71
+     - inverted
+
+- ``scan_en`` = 1 shifts every chain and also enables every clock gate, so
+  every flop is clocked in shift. Shift runs at 100 MHz on both clocks.
+- ``test_mode`` = 1 bypasses both reset synchronizers, so the reset pins
+  act directly.
+- In functional mode the chip must hold ``test_mode`` and ``scan_en`` at 0.
+- Only ``func`` and ``shift`` are constrained and timed. Capture with
+  ``test_mode`` = 1 and ``scan_en`` = 0 has no constraints of its own, and
+  no test patterns are delivered. The design-for-test notes describe how the
+  chains are ordered and the shift simulation that checks them.
+
+Estimates
+---------
+
+The SRAM has a typical timing and power view only. What rests on it is an
+estimate:
+
+- setup at SS and hold at FF on every path that starts or ends at an SRAM
+  pin, timed with the typical view and 10% derates each way. No port path
+  passes through an SRAM, so the port timing models do not rest on it.
+- the SRAMs' share of the workload power (40.6 mW) and of the leakage
+  (1.03 mW), both from run 12-fourth-pass.
+- the IR drop figures, because they are taken at that power.

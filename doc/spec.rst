@@ -431,15 +431,19 @@ is reported before and after.
 Size and lane count
 -------------------
 
-The first synthesis of the full RTL at LANES = 4 (run 04 in the run records)
-gave 96,829 standard cells, 88,573 of them logic without buffers and ties,
-17,874 flops and 315 clock gates, in 12,922 um2 of standard cells beside
-11,236 um2 of SRAM. That is about twice the plan's 50,000 placed cells. The
-arithmetic sets the size, not the lane count: a multiply-add alone is about
-6,750 cells and the design has seven (one a lane, two in the reduction, one in
-the scalar unit), about 47,000 cells, and the flops that hold A[r][j], the t
-values of a reflection, the SRAM pins and the output FIFO are 40% of the cell
-area.
+The planned size is LANES = 4, with about 100,000 synthesized and about
+105,000 placed standard cells beside the eight SRAMs. The specification's
+planned size for sign-off is 100,000 cells, and sign-off's size check holds
+the synthesized netlist to 1.5 times that, buffers and ties aside. This is
+about twice the 50,000 placed cells that the requirements name.
+
+The arithmetic sets the size, not the lane count. A multiply-add alone is
+about 6,750 cells and the design has seven (one a lane, two in the
+reduction, one in the scalar unit), about 47,000 cells. The flops that hold
+A[r][j], the t values of a reflection, the SRAM pins and the output FIFO are
+40% of the cell area. The placed count adds the clock tree and the hold
+buffers at the 1,104 SRAM inputs and on scan paths, which the flow inserts
+after synthesis.
 
 We keep LANES = 4:
 
@@ -456,8 +460,39 @@ The RTL supports LANES = 3 and 5 and the bench passes at both with cases
 regenerated for them. retri_cycles is 36,834 at 4 lanes, 49,578 at 3 and
 32,758 at 5.
 
-The estimate of placed cells adds the scan swap (no new cells), the clock
-tree (about 1,000 buffers), hold buffers at the 1,104 SRAM inputs (about
-5,500) and on scan paths (about 2,000), and timing repair, about 105,000
-cells against the sign-off ceiling of 100,000 cells planned and 1.5 times that
-for the synthesized netlist.
+The measured sizes at LANES = 4 are below, with the runs that gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 04-synth-full
+     - run 12-fourth-pass
+   * - synthesized cells
+     - 96,829
+     - 98,931
+   * - of them logic, without buffers and ties
+     - 88,573
+     - 90,570
+   * - flops
+     - 17,874
+     - 17,874
+   * - synthesized standard-cell area
+     - 12,922 um2
+     - 13,175 um2
+   * - placed cells after routing
+     - not laid out
+     - 104,623
+   * - placed standard-cell area
+     - not laid out
+     - 16,013 um2
+   * - die
+     - not laid out
+     - 46,299 um2
+
+Run 04 also had 315 clock gates, and 11,236 um2 of SRAM in every run. In the
+final layout of run 12 the flow's own cells are 2,849 clock tree cells, 6,283
+hold buffers and 4,907 other repair buffers, counted by instance name in the
+final DEF. The synthesis that keeps the registers' own names (run
+12-fourth-pass, register names) gave 98,394 cells and 17,875 flops and has
+not been laid out.
