@@ -5,7 +5,7 @@ CONFIG := signoff/srif.toml
 .PHONY: help model-test cases cases-check unit xcheck check-bench early ci
 
 help:
-	@echo "model-test cases cases-check unit xcheck check-bench synth floorplan place ci-flow early ci"
+	@echo "model-test cases cases-check unit xcheck check-bench synth floorplan place ci-flow early ci vt-eco vt-signoff"
 
 # MODEL AND CASES
 model-test:
@@ -36,5 +36,6 @@ ci: model-test cases-check unit xcheck check-bench ci-flow early
 
 include flow/flow.mk
 -include flow/back.mk
+-include flow/vt.mk
 include flow/picture.mk
 include flow/handoff.mk

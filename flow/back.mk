@@ -40,7 +40,7 @@ endef
 $(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl \
   scripts/scan_check.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,route,$(SRIF_BUILD)/cts.odb flow/route.tcl $(SRIF_BACK_COMMON)))
-$(eval $(call srif_back_stamp,eco,$(SRIF_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,eco,$(SRIF_BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/eco.odb flow/finish.tcl flow/corners.tcl))
 $(eval $(call srif_back_stamp,route_timing,$(SRIF_FINAL)/final.odb flow/route_timing.tcl flow/clock_tree.tcl \
   $(SRIF_BACK_COMMON) constraints/srif_shift.sdc))
@@ -83,14 +83,14 @@ srif-routed-picture: $(SRIF_FINAL)/final.gds
 	$${PYTHON_EXE:-python3} flow/routed_picture.py $< runs/srif_routed.png
 
 # SIGN-OFF
-# make signoff builds everything from the sources to the GDS, runs the sign-off command and the project's own
-# measurements on the final database, and fails where any of them fails. Each part is its own target, so one
-# failing part still lets the others run.
+# make signoff builds everything from the sources to the GDS, then the leakage-recovery ECO on that database
+# (flow/vt.mk), runs the sign-off command and the project's own measurements on both final databases, and fails
+# where any of them fails. Each part is its own target, so one failing part still lets the others run.
 SRIF_OWN := own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck
 .PHONY: signoff signoff-run $(SRIF_OWN)
 
 signoff:
-	$(MAKE) -k signoff-run $(SRIF_OWN)
+	$(MAKE) -k signoff-run $(SRIF_OWN) vt-signoff-run $(SRIF_VT_OWN)
 
 signoff-run: $(SRIF_FINAL)/final.gds final
 	$(SIGNOFF) run $(CONFIG)

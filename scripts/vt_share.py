@@ -51,36 +51,54 @@ def masters_from_database(path):
             return [line.strip() for line in handle if line.strip()]
 
 
+def read_masters(path):
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    if path.endswith(".odb"):
+        return masters_from_database(path)
+    if path.endswith((".v", ".v.gz")):
+        return masters_from_netlist(path)
+    fail(f"{path} is neither a netlist nor a database")
+
+
+def count(path):
+    counts = collections.Counter()
+    for master in read_masters(path):
+        match = re.match(r".*_ASAP7_75t_(SL|L|R)$", master)
+        if not match or PHYSICAL.match(master):
+            continue
+        counts[FLAVOURS[match.group(1)]] += 1
+    if sum(counts.values()) == 0:
+        fail(f"no standard cells found in {path}")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count standard cells by threshold voltage.")
     parser.add_argument("design", help="a gate-level netlist (.v) or an OpenROAD database (.odb)")
     parser.add_argument("--max-slvt", type=float, default=25.0, help="largest SLVT share in percent")
     parser.add_argument("--min-rvt", type=float, default=0.0, help="smallest RVT share in percent")
+    parser.add_argument("--before", help="the design before an ECO, printed beside it; it must hold the same "
+                                         "number of cells")
     args = parser.parse_args()
 
-    if not os.path.isfile(args.design):
-        fail(f"{args.design} does not exist")
-    if args.design.endswith(".odb"):
-        masters = masters_from_database(args.design)
-    elif args.design.endswith((".v", ".v.gz")):
-        masters = masters_from_netlist(args.design)
-    else:
-        fail(f"{args.design} is neither a netlist nor a database")
-
-    counts = collections.Counter()
-    for master in masters:
-        match = re.match(r".*_ASAP7_75t_(SL|L|R)$", master)
-        if not match or PHYSICAL.match(master):
-            continue
-        counts[FLAVOURS[match.group(1)]] += 1
+    counts = count(args.design)
     total = sum(counts.values())
-    if total == 0:
-        fail(f"no standard cells found in {args.design}")
-
-    print(f"{'Vt':6} {'cells':>8} {'share':>7}")
-    for flavour in ("LVT", "RVT", "SLVT"):
-        print(f"{flavour:6} {counts[flavour]:8d} {100.0 * counts[flavour] / total:6.1f}%")
-    print(f"{'total':6} {total:8d}")
+    if args.before:
+        before = count(args.before)
+        if sum(before.values()) != total:
+            fail(f"{args.before} holds {sum(before.values())} cells and {args.design} {total}, so they are "
+                 "not one design before and after swaps")
+        print(f"{'Vt':6} {'before':>8} {'share':>7} {'after':>8} {'share':>7}")
+        for flavour in ("LVT", "RVT", "SLVT"):
+            print(f"{flavour:6} {before[flavour]:8d} {100.0 * before[flavour] / total:6.1f}% "
+                  f"{counts[flavour]:8d} {100.0 * counts[flavour] / total:6.1f}%")
+        print(f"{'total':6} {total:8d} {'':7} {total:8d}")
+    else:
+        print(f"{'Vt':6} {'cells':>8} {'share':>7}")
+        for flavour in ("LVT", "RVT", "SLVT"):
+            print(f"{flavour:6} {counts[flavour]:8d} {100.0 * counts[flavour] / total:6.1f}%")
+        print(f"{'total':6} {total:8d}")
 
     slvt = 100.0 * counts["SLVT"] / total
     rvt = 100.0 * counts["RVT"] / total
