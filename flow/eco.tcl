@@ -13,9 +13,9 @@ if {$::env(SRIF_ROUTER_PASSES) ne ""} {
 }
 
 # HOLD ECO ON THE ROUTED BLOCK
-# The last hold misses are mended by threshold-voltage swaps on their data paths, which keep every footprint and
-# wire. An ECO with hold buffers needs the router once more, and its first pass over the whole routed block went
-# to 1.9 million markers and 46 GB, with all guides or with only those of the 89 changed nets.
+# The last hold misses are mended first by threshold-voltage swaps on their data paths, which keep every footprint
+# and wire. An endpoint still under the margin gets a hold buffer at its pin, and only the nets that changed are
+# routed again.
 
 # EXTRACTED PARASITICS
 # Extraction re-encodes the routed wires and drops the router's patches (184,815 on the fourth pass, among them
@@ -40,6 +40,77 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 -add_delay [get_ports scan_e
 set_false_path -setup -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 slack_summary "shift-mode hold relations added"
+
+# PORT WINDOW
+# Sign-off holds the registers at ports to within 5% of the period (62.5 ps for clk) of the mean clock arrival at
+# every corner. A port register that the tree left more than 56 ps away gets a faster clock path if it is late and
+# a slower one if it is early: its leaf driver goes to SLVT or RVT, then the driver above it, while fewer than 200
+# registers hang below that driver. The swaps keep footprints and wires.
+source flow/clock_tree.tcl
+proc registers_below {inst limit} {
+  set count 0
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  foreach net [tree_nets [$output getNet] 1] {
+    incr count [llength [register_clock_pins $net]]
+    if {$count >= $limit} break
+  }
+  return $count
+}
+proc swap_flavour {inst suffix} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} { return "" }
+  if {$flavour eq $suffix} { return "" }
+  if {$suffix eq "R" && $flavour eq "SL"} { set suffix L }
+  set other [[ord::get_db] findMaster ${stem}$suffix]
+  if {$other eq "NULL"} { return "" }
+  $inst swapMaster $other
+  return "$master to [$other getName]"
+}
+set window_bar 56.0
+set port_names [port_registers]
+set chosen {}
+foreach name $port_names { dict set chosen $name 1 }
+set clock_pins {}
+foreach net [tree_nets [[$block findBTerm clk] getNet] 1] {
+  lappend clock_pins {*}[register_clock_pins $net]
+}
+set port_pins {}
+foreach pin $clock_pins {
+  if {[dict exists $chosen [[$pin getInst] getName]]} { lappend port_pins $pin }
+}
+puts [check_port_window clk $port_names 62.5]
+set level {}
+for {set round 1} {$round <= 4} {incr round} {
+  set mean [mean_arrival $clock_pins]
+  set swaps 0
+  foreach pin $port_pins {
+    if {[pair_error [arrival $pin] $mean] <= $window_bar} continue
+    lassign [pair_minus [arrival $pin] $mean] late early
+    set suffix [expr {abs($late) >= abs($early) ? ($late > 0 ? "SL" : "R") : ($early > 0 ? "SL" : "R")}]
+    set name [pin_name $pin]
+    set depth [expr {[dict exists $level $name] ? [dict get $level $name] : 0}]
+    set net [$pin getNet]
+    for {set step 0} {$step < $depth} {incr step} {
+      set input [driver_input $net]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    dict set level $name [expr {$depth + 1}]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[registers_below $inst 200] >= 200} continue
+    set swap [swap_flavour $inst $suffix]
+    if {$swap ne ""} {
+      puts "eco: port window, $name [format "%+.1f/%+.1f" $late $early] ps, [$inst getName] $swap"
+      incr swaps
+    }
+  }
+  if {!$swaps} break
+}
+puts [check_port_window clk $port_names 62.5]
+slack_summary "eco: port window"
 
 # SWAPS
 # Data-path cells of each endpoint under the margin, the launching and capturing registers included, go to RVT,
@@ -106,6 +177,73 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "eco: $total cells swapped to RVT"
 
-# Footprints and signal wires are unchanged, so the router's report stands.
-file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+# HOLD BUFFERS
+# A direct wire from Q to D or SI cannot be slowed by a swap. Each endpoint still under the margin gets a BUFx2
+# in RVT at its pin when its setup at SS can pay for it. The router then routes only the changed nets: every other
+# net's guides are cleared, or the router takes the whole block again (875,000 wires, 42 GB).
+set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+set loads {}
+foreach path_end $ends {
+  set pin [[$path_end path] pin]
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "INF" || $setup > 60} {
+    lappend loads $pin
+  } else {
+    puts "eco: $name left without a buffer, setup slack [format %.1f $setup] ps"
+  }
+}
+set changed {}
+if {[llength $loads]} {
+  remove_fillers
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  set net_names {}
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend net_names [[$iterm getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin
+    lappend net_names [[$iterm getNet] getName]
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  foreach name [lsort -unique $net_names] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend changed $net
+  }
+  global_route -end_incremental
+  set keep {}
+  foreach net $changed { dict set keep [$net getName] 1 }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $keep [$net getName]]} { $net clearGuides }
+  }
+  puts "eco: [llength $added] hold buffers, [llength $changed] nets to route again"
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  check_antennas -report_file $build/reports/eco_antennas.rpt
+  set fill {}
+  foreach vt {L R SL} {
+    lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fill
+  check_placement -verbose
+  global_connect
+}
+
+# Without buffers, footprints and signal wires are unchanged, so the router's report stands.
+if {![llength $changed]} {
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
 write_db $build/eco.odb
