@@ -203,7 +203,8 @@ if {[llength $loads]} {
   foreach pin $loads {
     set iterm [sta::sta_to_db_pin $pin]
     lappend net_names [[$iterm getNet] getName]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_[llength $net_names] \
+      -net_name eco_hold_net_[llength $net_names]
     lappend net_names [[$iterm getNet] getName]
   }
   set added {}
