@@ -13,9 +13,8 @@ if {$::env(SRIF_ROUTER_PASSES) ne ""} {
 }
 
 # HOLD ECO ON THE ROUTED BLOCK
-# The last hold misses are mended first by threshold-voltage swaps on their data paths, which keep every footprint
-# and wire. An endpoint still under the margin gets a hold buffer at its pin, and only the nets that changed are
-# routed again.
+# The last hold misses are mended by threshold-voltage swaps, on their data paths and then on their capture
+# clocks, which keep every footprint and wire.
 
 # EXTRACTED PARASITICS
 # Extraction re-encodes the routed wires and drops the router's patches (184,815 on the fourth pass, among them
@@ -177,74 +176,71 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "eco: $total cells swapped to RVT"
 
-# HOLD BUFFERS
-# A direct wire from Q to D or SI cannot be slowed by a swap. Each endpoint still under the margin gets a BUFx2
-# in RVT at its pin when its setup at SS can pay for it. The router then routes only the changed nets: every other
-# net's guides are cleared, or the router takes the whole block again (875,000 wires, 42 GB).
-set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
-set loads {}
-foreach path_end $ends {
-  set pin [[$path_end path] pin]
-  set name [get_full_name $pin]
-  set setup [get_property $pin slack_max]
-  if {$setup eq "INF" || $setup > 60} {
-    lappend loads $pin
-  } else {
-    puts "eco: $name left without a buffer, setup slack [format %.1f $setup] ps"
-  }
+# CAPTURE CLOCKS
+# Where the data path is RVT already (a direct scan link, say), an endpoint can still gain hold from an earlier
+# capture clock. The nearest driver above the capturing register that is not yet SLVT goes to SLVT, up to three
+# levels up the tree. The other registers below that driver move with it, so a swap that leaves the worst hold at
+# FF lower than before it, the worst setup at SS under 20 ps, or a port register outside the port window's 56 ps,
+# is undone. A hold buffer would need the router again, and its pass over the routed block did not converge
+# (runs/14-fifth-pass).
+proc worst_slack {scene delay} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]]
 }
-set changed {}
-if {[llength $loads]} {
-  remove_fillers
-  global_route -start_incremental
-  set before {}
-  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-  set net_names {}
-  foreach pin $loads {
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend net_names [[$iterm getNet] getName]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_[llength $net_names] \
-      -net_name eco_hold_net_[llength $net_names]
-    lappend net_names [[$iterm getNet] getName]
+proc port_window_worst {clock_pins port_pins} {
+  set mean [mean_arrival $clock_pins]
+  set worst 0.0
+  foreach pin $port_pins {
+    set worst [expr {max($worst, [pair_error [arrival $pin] $mean])}]
   }
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  return $worst
+}
+proc clock_driver_to_swap {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return "NULL" }
+  set net [$clock getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set cell [$driver getInst]
+    if {![string match *_SL [[$cell getMaster] getName]]} { return $cell }
+    set input [driver_input $net]
+    if {$input eq "NULL"} { return "NULL" }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+set clock_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $ends]} break
+  set drivers {}
+  foreach path_end $ends {
+    set cell [clock_driver_to_swap [[sta::sta_to_db_pin [[$path_end path] pin]] getInst]]
+    if {$cell ne "NULL"} { dict set drivers [$cell getName] $cell }
+  }
+  set kept 0
+  dict for {name cell} $drivers {
+    set hold_before [worst_slack fast min]
+    set setup_before [worst_slack slow max]
+    set master [[$cell getMaster] getName]
+    set swap [swap_flavour $cell SL]
+    if {$swap eq ""} continue
+    if {[worst_slack fast min] < $hold_before || [worst_slack slow max] < min($setup_before, 20.0) ||
+        [port_window_worst $clock_pins $port_pins] > $window_bar} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      continue
     }
+    puts "eco: capture clock, $name $swap"
+    incr kept
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  foreach name [lsort -unique $net_names] {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend changed $net
-  }
-  global_route -end_incremental
-  set keep {}
-  foreach net $changed { dict set keep [$net getName] 1 }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $keep [$net getName]]} { $net clearGuides }
-  }
-  puts "eco: [llength $added] hold buffers, [llength $changed] nets to route again"
-  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  check_antennas -report_file $build/reports/eco_antennas.rpt
-  set fill {}
-  foreach vt {L R SL} {
-    lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fill
-  check_placement -verbose
-  global_connect
+  incr clock_swaps $kept
+  slack_summary "eco: capture clocks, round $round, $kept drivers to SLVT"
+  if {!$kept} break
+}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+  puts "eco: under the margin, [get_full_name [[$path_end path] pin]] [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"
 }
 
-# Without buffers, footprints and signal wires are unchanged, so the router's report stands.
-if {![llength $changed]} {
-  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
-}
+# Footprints and signal wires are unchanged, so the router's report stands.
+file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 write_db $build/eco.odb
