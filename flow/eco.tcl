@@ -178,10 +178,10 @@ puts "eco: $total cells swapped to RVT"
 
 # CAPTURE CLOCKS
 # Where the data path is RVT already (a direct scan link, say), an endpoint can still gain hold from an earlier
-# capture clock. The nearest driver above the capturing register that is not yet SLVT goes to SLVT, up to three
-# levels up the tree. The other registers below that driver move with it, so a swap that leaves the worst hold at
-# FF lower than before it, the worst setup at SS under 20 ps, or a port register outside the port window's 56 ps,
-# is undone. A hold buffer would need the router again, and its pass over the routed block did not converge
+# capture clock. The nearest driver above the capturing register or SRAM that is not yet SLVT goes to SLVT, up to
+# three levels up the tree. The other registers below that driver move with it, so a swap that leaves the worst
+# hold at FF lower than before it, the worst setup at SS under 20 ps, or a port register outside the port
+# window's 56 ps, is undone. A hold buffer would need the router again, and its pass over the routed block did not converge
 # (runs/14-fifth-pass).
 proc worst_slack {scene delay} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]]
@@ -196,6 +196,7 @@ proc port_window_worst {clock_pins port_pins} {
 }
 proc clock_driver_to_swap {inst} {
   set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { set clock [$inst findITerm clk] }
   if {$clock eq "NULL"} { return "NULL" }
   set net [$clock getNet]
   for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
