@@ -25,7 +25,20 @@ def strip_path(path):
     moved = [abs(int(a) - int(b)) for a, b in zip(last[:2], before) if a != "*" and b != "*"]
     if len(moved) != 1 or moved[0] >= HALF_WIDTH[layer]:
         return path, 0
-    return path[:path.rindex("(")].rstrip() + " ", 1
+
+    # The stub's metal as a rectangle at its first point: the default extension there, none at its end
+    half = HALF_WIDTH[layer]
+    x0, y0 = int(before[0]), int(before[1])
+    x1 = x0 if last[0] == "*" else int(last[0])
+    y1 = y0 if last[1] == "*" else int(last[1])
+    if y1 == y0:
+        box = (-half, -half, x1 - x0, half) if x1 > x0 else (x1 - x0, -half, half, half)
+    else:
+        box = (-half, -half, half, y1 - y0) if y1 > y0 else (-half, y1 - y0, half, half)
+    rect = f"{layer} ( {x0} {y0} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ) "
+    if len(words) == 3:
+        return " " + rect, 1
+    return path[:path.rindex("(")].rstrip() + " NEW " + rect, 1
 
 
 def main():
@@ -41,7 +54,7 @@ def main():
             removed += count
     with open(target, "w") as handle:
         handle.write(text[:start] + "".join(pieces) + text[end:])
-    print(f"zero-extension stubs left out of the streamed DEF: {removed}")
+    print(f"zero-extension stubs written as rectangles in the streamed DEF: {removed}")
 
 
 if __name__ == "__main__":

@@ -19,10 +19,11 @@ python=${PYTHON_EXE:-python3}
     "$kit/lef/fakeram_256x128.lef"
 
 # ZERO-EXTENSION STUBS
-# The router ends some wires with a stub shorter than the wire's half width and no end extension, inside the
-# extension of the segment before it. KLayout draws such a run as one path that ends at the stub, so the GDS
-# lost that extension (13 M2 ends missing against the database on the fourth pass). The stub adds nothing to
-# the database's wiring, so the streamed copy of the DEF leaves it out.
+# The router ends some wires with a stub shorter than the wire's half width and no end extension. KLayout draws
+# such a run as one path that ends at the stub, so the GDS lost the extension before it (13 M2 ends missing
+# against the database on the fourth pass). Leaving the stub out lost the stub's own 3 nm where the segment
+# before it has no extension either (2 ends on the fifth pass). The streamed copy of the DEF draws each stub as
+# the rectangle that it covers.
 "$python" "$(dirname "$0")/def_stubs.py" "$final/final.def" "$final/stream.def"
 
 # STREAM
