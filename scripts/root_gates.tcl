@@ -18,7 +18,7 @@ proc sta_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# Clock pins behind a gate, through the tree's buffers and inverters
+# Clock pins behind a gate, through the tree's buffers and inverters (registers, SRAMs and the next gates)
 proc clock_sinks {iterm} {
   set sinks {}
   set net [$iterm getNet]
@@ -54,15 +54,15 @@ foreach gate $gates {
   set ends [find_timing_paths -to $enable -path_delay max -scenes slow]
   if {![llength $ends]} { error "no setup path to $gate/ENA" }
   set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-  set gate_arrival [sta::time_sta_ui [get_property $clock arrival_max_rise]]
+  set gate_arrival [get_property $clock arrival_max_rise]
   set arrivals {}
   foreach pin [clock_sinks [$inst findITerm GCLK]] {
-    lappend arrivals [sta::time_sta_ui [get_property [get_pins $pin] arrival_max_rise]]
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
   }
   if {![llength $arrivals]} { error "no registers behind $gate" }
   set sum 0.0
   foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
   set mean [expr {$sum / [llength $arrivals]}]
-  puts [format "root gate %s: enable setup slack %.1f ps at SS, gate clock %.1f ps, %d registers at %.1f ps mean (%.1f to %.1f)" \
+  puts [format "root gate %s: enable setup slack %.1f ps at SS, gate clock %.1f ps, %d clock pins behind it at %.1f ps mean (%.1f to %.1f)" \
     $gate $slack $gate_arrival [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
