@@ -10,10 +10,8 @@ crosses between the two clocks itself. Ports, registers and command rules
 are in the interface specification. These notes give what the chip needs
 around the block.
 
-Figures that come from a layout are marked with their run. For now they are
-those of run 12-fourth-pass, which is not signed off: one hold endpoint at FF
-misses by 1.5 ps, and the leakage ECO has not run. The release run's figures
-will replace them.
+Figures that come from a layout are those of the leakage ECO's database of
+run 14-fifth-pass, release 1.0, which passed sign-off (``srif_vt``).
 
 Operation
 ---------
@@ -51,8 +49,8 @@ flow.
    * - Verilog
      - flat netlist, once without and once with supply pins
    * - Liberty
-     - port timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 25 C), in
-       functional mode, from extracted parasitics
+     - port timing model at SS (0.63 V, 100 C) and at FF (0.77 V, the kit's
+       FF library at 0 C), in functional mode, from extracted parasitics
    * - SPEF
      - parasitics for SS and for FF. The kit has one set of extraction rules,
        so both files hold the same resistances and capacitances.
@@ -60,13 +58,21 @@ flow.
      - ``func`` and ``shift`` modes with every value resolved, sourcing no
        other file
 
+The timing models hold one delay table an arc, the late one, and no OCV
+derate. The shortest clock to output is therefore up to 28 ps (SS) and 19 ps
+(FF) later than sign-off's early delay, which makes hold at a receiving flop
+look better than it is, and sign-off's 5% derate costs up to 48 ps of input
+setup at SS. The chip should time the block with these margins or flat.
+``make handoff`` checks each arc against sign-off's port timing with the
+derates taken out (within 10 ps, and 30 ps for the shortest clock to output).
+
 Outline, pins and supply
 ------------------------
 
-The die is 192.24 x 240.84 um, 46,299 um2 (run 12-fourth-pass). Signals use
+The die is 191.81 x 238.68 um, 45,781 um2. Signals use
 M1 to M7. The supply pins are 19 VDD and 19 VSS straps on M9, 1.6 um wide
 over the die's full height, 10 um apart for each net with VDD and VSS
-alternating (run 12-fourth-pass). The chip's grid lands on them.
+alternating. The chip's grid lands on them.
 
 .. list-table::
    :header-rows: 1
@@ -74,28 +80,28 @@ alternating (run 12-fourth-pass). The chip's grid lands on them.
    * - ports
      - edge
      - layer
-     - span (um, run 12-fourth-pass)
+     - span (um)
    * - ``rin_data``, ``rin_valid``, ``rin_last``, ``rin_ready``
      - west
      - M4
-     - y 65.1 to 91.8
+     - y 65.1 to 87.7
    * - ``fout_data``, ``fout_valid``, ``fout_last``, ``fout_ready``
      - east
      - M4
-     - y 142.2 to 154.7
+     - y 140.0 to 152.5
    * - ``reg_*``, ``irq_done``
      - north
      - M5
-     - x 97.2 to 125.9
+     - x 96.9 to 125.5
    * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
        ``scan_en``
      - south
      - M5
-     - x 97.3 to 98.1
+     - x 97.0 to 97.8
    * - ``scan_in``, ``scan_out``
      - south
      - M5
-     - x 2.2 to 145.4, four chains below each lane channel
+     - x 2.2 to 145.0, four chains below each lane channel
 
 Port budgets
 ------------
@@ -142,7 +148,7 @@ output comes from a flop next to its pin and every input goes into one, except
      - 10 ns clocks
 
 Sign-off measured the mean clock arrival at the registers, which the budgets
-count from, as follows (run 12-fourth-pass).
+count from, as follows.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +158,17 @@ count from, as follows (run 12-fourth-pass).
      - TT
      - FF
    * - ``clk``
-     - 500 ps
-     - 371 ps
-     - 300 ps
+     - 483 ps
+     - 358 ps
+     - 289 ps
    * - ``cfg_clk``
      - 242 ps
      - 187 ps
      - 158 ps
 
-Registers at ports lie within 53.1 ps of that mean at SS, against 62.5 ps
-allowed (run 12-fourth-pass).
+Registers at ports lie within 62.5 ps of that mean at every corner, as
+sign-off's clock check requires (-52.3 to +43.8 ps at SS in the flow's
+reading).
 
 Clocks and modes
 ----------------
@@ -240,8 +247,7 @@ to a core register 6, or 7 when a synchronizer resolves late.
 
 Chip timing must treat ``clk`` and ``cfg_clk`` as asynchronous. Inside the
 block every crossing path is bounded to one core period (1.25 ns) with no
-hold relation. Sign-off's crossing check found 77 crossings and passed (run
-12-fourth-pass).
+hold relation. Sign-off's crossing check found 77 crossings and passed.
 
 Power and IR drop
 -----------------
@@ -254,30 +260,33 @@ at TT with extracted parasitics.
    :header-rows: 1
 
    * - figure
-     - value (run 12-fourth-pass)
+     - value
      - how
    * - whole block, workload
-     - 62.0 mW
+     - 61.1 mW
      - sign-off power check
    * - of it, SRAMs (estimate)
      - 40.6 mW
      - their typical Liberty and 3 mW each at full access
    * - of it, standard cells
-     - 21.5 mW
+     - 20.5 mW
      - sign-off power check
    * - standard cells, busy (63-state RETRI)
-     - 24.2 mW
+     - 23.2 mW
      - idle-ratio script on the final database
    * - standard cells, idle (no command, both clocks running, clock tree
        included)
-     - 1.59 mW, 6.6% of busy
+     - 1.23 mW, 5.3% of busy
      - idle-ratio script on the final database
-   * - leakage before the leakage ECO
-     - 0.18 mW standard cells, 1.03 mW SRAMs (estimate)
-     - sign-off power check, by instance
-   * - leakage after the leakage ECO
-     - not measured yet
-     -
+   * - standard-cell leakage before the leakage ECO, busy / idle window
+     - 154.2 / 203.4 uW
+     - leakage script, workload activity
+   * - standard-cell leakage after the leakage ECO, busy / idle window
+     - 43.6 / 52.4 uW
+     - leakage script, the same activity
+   * - SRAM leakage (estimate)
+     - 1.03 mW
+     - typical Liberty
 
 The idle figure leaves out the SRAMs, whose clocks are gated off while the
 unit idles. Their typical Liberty gives them 1.03 mW of leakage, which stays.
@@ -290,17 +299,17 @@ as the specification's power grid section sets out).
    :header-rows: 1
 
    * - rail
-     - drop in the block (run 12-fourth-pass)
+     - drop in the block
      - share of the 2% limit
    * - VDD
-     - 9.27 mV, 1.32%
-     - 66%
-   * - VSS
-     - 12.8 mV, 1.83%
+     - 12.9 mV, 1.85%
      - 92%
+   * - VSS
+     - 10.9 mV, 1.55%
+     - 78%
 
 The chip's drop down to the M9 straps adds to these. With 2% per rail for the
-whole chip, the chip's grid keeps 0.68% on VDD and 0.17% on VSS.
+whole chip, the chip's grid keeps 0.15% on VDD and 0.45% on VSS.
 
 Scan and test controls
 ----------------------
@@ -315,13 +324,13 @@ data.
 
    * - chains
      - clock
-     - length (run 12-fourth-pass)
+     - length
      - ``scan_out`` against ``scan_in``
-   * - 0 to 11, 13
+   * - 0 to 13
      - ``clk``
      - 1,187
      - inverted
-   * - 12, 14
+   * - 14
      - ``clk``
      - 1,186
      - not inverted
@@ -350,5 +359,5 @@ estimate:
   pin, timed with the typical view and 10% derates each way. No port path
   passes through an SRAM, so the port timing models do not rest on it.
 - the SRAMs' share of the workload power (40.6 mW) and of the leakage
-  (1.03 mW), both from run 12-fourth-pass.
+  (1.03 mW).
 - the IR drop figures, because they are taken at that power.

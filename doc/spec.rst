@@ -4,7 +4,8 @@ SRIF unit specification
 The SRIF unit keeps the square-root information factor of a visual-inertial
 sliding window and retriangulates it after each camera frame. It is one flat
 block, ``srif``, built in ASAP7 and closed at 800 MHz (1.25 ns) at SS, 0.63 V,
-100 C. It holds eight fakeram_256x128 SRAMs and about 50,000 placed cells. The
+100 C. It holds eight fakeram_256x128 SRAMs and about 105,000 placed cells
+(see Size and lane count). The
 chip has one unit. It works for about 45 us after each frame and idles between
 frames with both clocks running.
 
@@ -468,31 +469,38 @@ The measured sizes at LANES = 4 are below, with the runs that gave them.
    * - figure
      - run 04-synth-full
      - run 12-fourth-pass
+     - run 14-fifth-pass
    * - synthesized cells
      - 96,829
      - 98,931
+     - 98,386
    * - of them logic, without buffers and ties
      - 88,573
      - 90,570
+     - 90,215
    * - flops
      - 17,874
      - 17,874
+     - 17,875
    * - synthesized standard-cell area
      - 12,922 um2
      - 13,175 um2
+     - 13,035 um2
    * - placed cells after routing
      - not laid out
      - 104,623
+     - 104,282
    * - placed standard-cell area
      - not laid out
      - 16,013 um2
+     - 15,890 um2
    * - die
      - not laid out
      - 46,299 um2
+     - 45,781 um2
 
 Run 04 also had 315 clock gates, and 11,236 um2 of SRAM in every run. In the
 final layout of run 12 the flow's own cells are 2,849 clock tree cells, 6,283
 hold buffers and 4,907 other repair buffers, counted by instance name in the
-final DEF. The synthesis that keeps the registers' own names (run
-12-fourth-pass, register names) gave 98,394 cells and 17,875 flops and has
-not been laid out.
+final DEF. Run 14 comes from the synthesis that keeps the registers' own
+names.

@@ -148,3 +148,21 @@ committed.
      - 0
      - 0 router markers; sign-off routing, DRC and LVS pass
      - 16,013
+   * - 13-eco-reroute-trial
+     - scratch script on the database of run 12
+     - one hold buffer, incremental route of two nets (stopped by its memory cap in the router's first pass)
+     - +81.4 (global route on the two nets)
+     - 0
+     - +1.3 (global route on the two nets)
+     - not run
+     - 0 router markers at 10% of the first pass
+     - 16,013
+   * - 14-fifth-pass
+     - 86f1b58
+     - full route (zero router violations), Vt-swap ECO, GDS, whole sign-off runs of srif and srif_vt
+     - +49.9 (extracted)
+     - 0
+     - +2.3 (extracted)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 15,890
