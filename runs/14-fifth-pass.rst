@@ -275,7 +275,7 @@ hold at FF in both modes; the clock tree keeps its cells. Its session read
 setup +8.2 ps at SS and hold +4.4 ps at FF, and sign-off read +8.2 and +4.2.
 ``signoff run signoff/srif_vt.toml -j 6 --record``: ``SIGNOFF PASS``, 29
 checks passed, frozen among them (28,448 cells resized; none added, moved or
-removed). ``--release``: running at the time of this record; its result is added when it ends. The SRAMs' 1,030 uW of leakage (their
+removed). ``--release``: ``SIGNOFF PASS``, 30 checks passed (45 minutes at 6 threads). The SRAMs' 1,030 uW of leakage (their
 typical view) is unchanged.
 
 Hand-off views

@@ -59,7 +59,7 @@ vt-gds`); the stamps of every stage equal the content of that commit's
 inputs. On that build:
 
 - `signoff run signoff/srif.toml --release`: SIGNOFF PASS, 29 checks passed, none open.
-- `signoff run signoff/srif_vt.toml --release`: running at the time of this commit; its result is added when it ends.
+- `signoff run signoff/srif_vt.toml --release`: SIGNOFF PASS, 30 checks passed (the record check among them), none open.
 - `make handoff`: views built from the `srif_vt` database, `check_views: PASS`.
 
 Every figure of the targets table below comes from this build.
