@@ -147,8 +147,9 @@ proc swap_to_rvt {names} {
   return $swapped
 }
 
-# Sign-off read the last misses 1.2 ps worse than this session did.
-set hold_margin 4.0
+# The block keeps 6 ps of hold at sign-off for flat chip timing, and sign-off read the last misses 1.2 ps worse
+# than this session did.
+set hold_margin 7.5
 set total 0
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]

@@ -39,6 +39,9 @@ PREFIXES = [
 
 # Cells that the flow adds carry the names that its tree builder, repair and hold repair give them.
 CLOCK_NAMES = re.compile(r"^(clkbuf|delaybuf|sramclk)_")
+SPARE_NAMES = re.compile(r"^spare_([a-z]+\d+(_\d+)?)_")
+SPARE_COLOUR = 0xff0000
+SPARE_UM = 3.0
 BUFFER_NAMES = re.compile(r"^(hold|place|load_slew|wire|max_length|input|output|rebuffer|split)\d+(_copy\d+)?$")
 PHYSICAL_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -122,6 +125,8 @@ def read_def(path):
 
 
 def unit_of_name(name):
+    if SPARE_NAMES.match(name):
+        return "spare"
     if CLOCK_NAMES.match(name):
         return "clock"
     if BUFFER_NAMES.match(name):
@@ -150,7 +155,7 @@ def assign_units(cells, nets):
 
     # Unnamed logic takes the unit that most of its labelled neighbours have, front by front outward from the
     # named registers. Flow buffers pass a unit on but keep their own colour.
-    labels = {name: unit for name, unit in seeds.items() if unit not in (None, "clock", "buffer")}
+    labels = {name: unit for name, unit in seeds.items() if unit not in (None, "clock", "buffer", "spare")}
     front = list(labels)
     while front:
         votes = collections.defaultdict(collections.Counter)
@@ -165,7 +170,7 @@ def assign_units(cells, nets):
 
     units = {}
     for name in cells:
-        units[name] = seeds[name] if seeds[name] in ("clock", "buffer") else labels.get(name)
+        units[name] = seeds[name] if seeds[name] in ("clock", "buffer", "spare") else labels.get(name)
     return units
 
 
@@ -217,6 +222,7 @@ def main():
     units = assign_units(cells, nets)
     counts = collections.Counter(units.values())
     unassigned = counts.pop(None, 0)
+    spare_cells = counts.pop("spare", 0)
     if unassigned > 0.02 * len(cells):
         sys.exit(f"floorplan_picture: FAIL, {unassigned} of {len(cells)} cells reach no unit")
     for unit in UNITS:
@@ -228,7 +234,7 @@ def main():
     step = int(BIN_UM * 1000)
     area = collections.defaultdict(collections.Counter)
     for name, box in cells.items():
-        if units[name] is None:
+        if units[name] in (None, "spare"):
             continue
         centre = box.center()
         area[(centre.x // step, centre.y // step)][units[name]] += box.area()
@@ -244,6 +250,19 @@ def main():
         regions[unit].insert(db.Box(column * step, row * step, (column + 1) * step, (row + 1) * step))
     for unit, region in regions.items():
         top.shapes(layers[unit]).insert(region.merged())
+
+    # SPARE CLUSTERS
+    # One marker at the centre of each cluster's cells
+    clusters = collections.defaultdict(db.Box)
+    for name, box in cells.items():
+        match = SPARE_NAMES.match(name)
+        if match:
+            clusters[match.group(1)] += box
+    spare_layer = layout.layer(104, 0)
+    half = int(SPARE_UM * 500)
+    for box in clusters.values():
+        centre = box.center()
+        top.shapes(spare_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # OUTLINES
     outline = layout.layer(100, 0)
@@ -298,6 +317,8 @@ def main():
     left = die_box.right + 2 * gap + 3 * swatch
     y = die_box.top - swatch
     rows = [(layers[unit], legend) for unit, (legend, colour) in UNITS.items()] + [(sram_layer, "SRAM")]
+    if clusters:
+        rows.append((spare_layer, f"spare cells, {len(clusters)} clusters"))
     for layer, legend in rows:
         top.shapes(layer).insert(db.Box(left, y, left + swatch, y + swatch))
         top.shapes(text).insert(label(legend, TEXT_UM * 0.8, left + swatch + gap, y + swatch // 2,
@@ -317,8 +338,8 @@ def main():
     view.show_layout(layout, False)
     # later layers are drawn on top
     styles = [(layers[unit], colour, colour) for unit, (legend, colour) in UNITS.items()]
-    styles += [(sram_layer, 0xe8e8e8, 0x303030), (outline, 0x000000, 0x000000), (pin_layer, 0x000000, 0x000000),
-               (text, 0xffffff, 0xffffff)]
+    styles += [(sram_layer, 0xe8e8e8, 0x303030), (spare_layer, SPARE_COLOUR, 0x000000), (outline, 0x000000, 0x000000),
+               (pin_layer, 0x000000, 0x000000), (text, 0xffffff, 0xffffff)]
     for layer, fill, frame in styles:
         info = layout.get_info(layer)
         properties = lay.LayerPropertiesNode()
@@ -341,7 +362,7 @@ def main():
 
     summary = ", ".join(f"{unit} {counts[unit]}" for unit in UNITS)
     print(f"floorplan_picture: {target}, {WIDTH_PX} x {height} px, {len(cells)} cells ({summary}, "
-          f"{unassigned} without a unit)")
+          f"{unassigned} without a unit, {spare_cells} spare cells in {len(clusters)} clusters)")
 
 
 main()

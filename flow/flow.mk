@@ -46,7 +46,7 @@ $(eval $(call srif_stamp,pins,$(SRIF_BUILD)/macros.odb flow/pins.tcl $(SRIF_COMM
 $(eval $(call srif_stamp,taps,$(SRIF_BUILD)/pins.odb flow/taps.tcl))
 $(eval $(call srif_stamp,pdn,$(SRIF_BUILD)/taps.odb flow/pdn.tcl))
 $(eval $(call srif_stamp,scan,$(SRIF_BUILD)/pdn.odb flow/scan.tcl))
-$(eval $(call srif_stamp,global_place,$(SRIF_BUILD)/scan.odb flow/global_place.tcl $(SRIF_COMMON) $(SRIF_SDC)))
+$(eval $(call srif_stamp,global_place,$(SRIF_BUILD)/scan.odb flow/global_place.tcl flow/spares.tcl $(SRIF_COMMON) $(SRIF_SDC)))
 $(eval $(call srif_stamp,scan_stitch,$(SRIF_BUILD)/global_place.odb flow/scan_stitch.tcl scripts/scan_check.tcl))
 $(eval $(call srif_stamp,detail_place,$(SRIF_BUILD)/scan_stitch.odb flow/detail_place.tcl $(SRIF_COMMON)))
 $(eval $(call srif_stamp,congestion,$(SRIF_BUILD)/detail_place.odb flow/congestion.tcl $(SRIF_COMMON)))

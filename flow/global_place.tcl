@@ -6,6 +6,9 @@ require_constrained
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # ELECTRICAL REPAIR
 # High fanout nets (scan_en, resets, enables) get buffer trees before the cells are legalized. The resizer leaves
 # a net under case analysis alone, so scan_en, held low in this mode, is freed for the repair.

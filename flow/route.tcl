@@ -22,11 +22,12 @@ global_route -start_incremental
 # (limit 320 ps) on nets that met the limit on global-route wires.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Hold margin of 10 ps. On the fourth pass's endpoints under 40 ps, hold at FF read 0.7 ps worse extracted than
+# Hold margin of 12 ps. On the fourth pass's endpoints under 40 ps, hold at FF read 0.7 ps worse extracted than
 # on global-route wires at the median, and more than 8 ps worse at 0.6% of them (134 of 21,493, up to 35 ps).
-# With 5 ps one scan link read +6.6 on global-route wires and -1.5 extracted. With 10 ps, none of those endpoints
-# would miss once extracted, and 161 lie under the margin on global-route wires (3 under 5 ps).
-set hold_margin 10
+# The block keeps 6 ps of hold at sign-off, because hold inside a block reads 4 to 6 ps worse in flat chip timing
+# than in the block alone. With 10 ps, the fifth pass had 38 endpoints under 8 ps at FF once extracted, after the
+# ECO stage's swaps, and 397 between 10 and 12 ps, which 12 ps brings under repair.
+set hold_margin 12
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 

@@ -30,9 +30,10 @@ tee -variable start_checks {report_check_types -max_slew -max_capacitance -max_f
 
 # MARGINS
 # On a trial, sign-off read the same worst setup slack at SS as this session (+8.5 ps). Sessions of one corner,
-# as sign-off runs them, read the worst hold up to 0.9 ps lower than this one, at a port register.
+# as sign-off runs them, read the worst hold up to 0.9 ps lower than this one, at a port register. The block keeps
+# 6 ps of hold at sign-off for flat chip timing.
 set setup_margin 8.0
-set hold_margin 2.0
+set hold_margin 7.0
 
 # ENDPOINT QUERIES
 # {endpoint {slack cells}} for the worst path of each endpoint under the bar, cells from launch to capture
@@ -125,9 +126,14 @@ puts "vt_eco: [llength $candidates] candidates, $clock_cells clock cells kept"
 # Each batch of candidates, in that order, goes to RVT together. The swapped cells through which some path then
 # has less setup slack than the margin go back together, and wait for a smaller batch. Reverting them one at a
 # time would time the block again after each.
+# Spare gates are dont_touch, which odb also holds against a change of master, so it is lifted for the swap.
 proc swap {entry side} {
   lassign $entry name cell master rvt
-  [lindex $entry 6] swapMaster [[ord::get_db] findMaster [expr {$side eq "rvt" ? $rvt : $master}]]
+  set inst [lindex $entry 6]
+  set untouchable [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster [expr {$side eq "rvt" ? $rvt : $master}]]
+  $inst setDoNotTouch $untouchable
 }
 
 # Setup slack through the cell, or -1e9 where its output slew passes 90% of the kit's 320 ps limit

@@ -54,6 +54,10 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=64,
                         help="a clock net that drives more pins than this is taken as not yet buffered")
     parser.add_argument("--max-slew-ps", type=float, help="fail where a tree or clock pin is slower, at any corner")
+    parser.add_argument("--spare-reach-um", type=float, default=30.0,
+                        help="registers within this distance of a spare flop make up its region")
+    parser.add_argument("--spare-bar-ps", type=float, default=10.0,
+                        help="fail where a spare flop's arrival lies farther outside its region's arrivals")
     args = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -107,6 +111,7 @@ def main():
           f"{'skew ps':>8} {'pin slew':>9} {'tree slew':>9}")
     parasitics = set()
     worst = []
+    flops = collections.defaultdict(list)
     for corner in CORNERS:
         latency = collections.defaultdict(list)
         srams = collections.Counter()
@@ -115,9 +120,11 @@ def main():
         for record in listings[corner]:
             if record[0] == "parasitics":
                 parasitics.add(" ".join(record[1:]))
-            elif record[0] == "sink" and len(record) == 7:
-                _, root, kind, name, arrival, rise, fall = record
+            elif record[0] == "sink" and len(record) == 9:
+                _, root, kind, name, arrival, rise, fall, x, y = record
                 latency[root].append(number(arrival, name))
+                if kind == "flop":
+                    flops[corner].append((root, name, number(arrival, name), number(x, name), number(y, name)))
                 srams[root] += kind == "sram"
                 slew = max(number(rise, name), number(fall, name))
                 pin_slew[root] = max(pin_slew[root], slew)
@@ -138,6 +145,34 @@ def main():
                   f"{tree_slew[clock]:9.1f}")
     print(f"parasitics: {', '.join(sorted(parasitics))}; latency is the rising clock arrival without derates, "
           f"early at FF and late at SS and TT")
+
+    # SPARE FLOPS
+    # Each spare flop against the registers of its clock within reach: how far its arrival lies outside theirs
+    spare_pattern = re.compile(r"^spare_")
+    spare_problems = []
+    for corner in CORNERS:
+        registers = [flop for flop in flops[corner] if not spare_pattern.match(flop[1])]
+        spares = [flop for flop in flops[corner] if spare_pattern.match(flop[1])]
+        outside = []
+        for root, name, arrival, x, y in spares:
+            region = [other[2] for other in registers
+                      if other[0] == root and abs(other[3] - x) + abs(other[4] - y) <= args.spare_reach_um]
+            if len(region) < 5:
+                spare_problems.append(f"{corner} {name}: {len(region)} registers of {root} within reach")
+                continue
+            offset = max(0.0, arrival - max(region), min(region) - arrival)
+            outside.append((offset, name, arrival - statistics.mean(region)))
+        if spares and outside:
+            offset, name, from_mean = max(outside)
+            inside = sum(1 for item in outside if item[0] == 0.0)
+            print(f"{corner:6} spare flops: {len(spares)}, {inside} inside their region's arrivals, farthest outside "
+                  f"{offset:.1f} ps ({name}, {from_mean:+.1f} ps from the region's mean)")
+            spare_problems += [f"{corner} {item[1]} lies {item[0]:.1f} ps outside its region"
+                               for item in outside if item[0] > args.spare_bar_ps]
+    if spare_problems:
+        for problem in spare_problems[:20]:
+            print(f"  {problem}")
+        fail(f"{len(spare_problems)} spare flop findings (bar {args.spare_bar_ps:.1f} ps, reach {args.spare_reach_um:.0f} um)")
 
     if args.max_slew_ps is not None:
         over = [item for item in worst if item[0] > args.max_slew_ps]

@@ -18,6 +18,12 @@ foreach port $::env(CLOCK_PORTS) {
   lappend pending [list [$bterm getNet] $port]
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]]
+}
+
 set tree_pins {}
 set sinks {}
 set seen [dict create]
@@ -51,9 +57,9 @@ while {[llength $pending]} {
         }
       }
     } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "CLK"} {
-      lappend sinks [list $root flop $name]
+      lappend sinks [list $root flop $name {*}[centre $inst]]
     } elseif {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock] && $pin eq "clk"} {
-      lappend sinks [list $root sram $name]
+      lappend sinks [list $root sram $name {*}[centre $inst]]
     } else {
       puts $listing "untraced $root $master $name"
     }
@@ -95,9 +101,9 @@ if {$::env(CLOCK_SPEF) ne ""} {
 # The fast corner is read on the early arrivals, where hold is checked, the others on the late ones.
 set edge [expr {$corner eq "FF" ? "min" : "max"}]
 foreach sink $sinks {
-  lassign $sink root kind name
+  lassign $sink root kind name x y
   set pin [get_pins $name]
-  puts $listing "sink $root $kind $name [get_property $pin arrival_${edge}_rise] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]"
+  puts $listing "sink $root $kind $name [get_property $pin arrival_${edge}_rise] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $x $y"
 }
 foreach entry $tree_pins {
   lassign $entry root name
