@@ -30,9 +30,10 @@ Operation
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the database
-of the leakage ECO (sign-off configuration ``srif_vt``), the last step of the
-flow.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of one level, the leakage ECO's (``srif_vt``) unless
+``HANDOFF_LEVEL`` names another. A later level with the same folder layout,
+such as ``srif_eco``, is built with ``make handoff HANDOFF_LEVEL=srif_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,8 @@ flow.
    * - Verilog
      - flat netlist, once without and once with supply pins
    * - Liberty
-     - port timing model at SS (0.63 V, 100 C) and at FF (0.77 V, the kit's
-       FF library at 0 C), in functional mode, from extracted parasitics
+     - port timing models in functional mode, a late and an early one at
+       SS and at FF (below)
    * - SPEF
      - parasitics for SS and for FF. The kit has one set of extraction rules,
        so both files hold the same resistances and capacitances.
@@ -58,13 +59,114 @@ flow.
      - ``func`` and ``shift`` modes with every value resolved, sourcing no
        other file
 
-The timing models hold one delay table an arc, the late one, and no OCV
-derate. The shortest clock to output is therefore up to 28 ps (SS) and 19 ps
-(FF) later than sign-off's early delay, which makes hold at a receiving flop
-look better than it is, and sign-off's 5% derate costs up to 48 ps of input
-setup at SS. The chip should time the block with these margins or flat.
-``make handoff`` checks each arc against sign-off's port timing with the
-derates taken out (within 10 ps, and 30 ps for the shortest clock to output).
+Timing models
+~~~~~~~~~~~~~
+
+The models describe the block at its pins in functional mode. Each was
+written from the extracted database with one corner loaded, and the late and
+early model of a corner hold the same pins and arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - chip analysis
+     - clock to output
+   * - ``srif_ss_late.lib``
+     - SS, 0.63 V, 100 C
+     - setup (max)
+     - latest arrival, late derate
+   * - ``srif_ss_early.lib``
+     - SS, 0.63 V, 100 C
+     - hold (min)
+     - earliest arrival, early derate
+   * - ``srif_ff_late.lib``
+     - FF, 0.77 V, 0 C (the kit's FF library)
+     - setup (max)
+     - latest arrival, late derate
+   * - ``srif_ff_early.lib``
+     - FF, 0.77 V, 0 C (the kit's FF library)
+     - hold (min)
+     - earliest arrival, early derate
+
+Every arc already holds sign-off's OCV derates (0.95 early, 1.05 late).
+Setup constraints take late data against an early clock, hold constraints
+early data against a late clock, and the clock tree latency arcs are derated
+the same way. The chip must therefore not derate the block's arcs again. It
+keeps its own derates on its cells and nets and sets 1.0 on the block
+instance. In OpenSTA an SS scene reads
+
+.. code-block:: tcl
+
+   read_liberty -max srif_ss_late.lib
+   read_liberty -min srif_ss_early.lib
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_srif]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_srif]
+
+and an FF scene reads the FF pair in the same way. A tool that takes one
+library for each analysis view uses the late model in setup views and the
+early model in hold views. Hold at a receiving flop is then judged against
+the earliest clock to output, which lies 38 to 72 ps before the latest at FF
+and 62 to 129 ps at SS (10 fF load, derates and guard included).
+
+Further points about the arcs:
+
+- They count from the block's ``clk`` and ``cfg_clk`` pins. The port drivers
+  and loads are the chip's, and no clock uncertainty is included.
+- Each arc leans 3 ps toward pessimism, because the model sees an ideal edge
+  at each pin where sign-off sees the driver's edge. That difference moved
+  the port timing of this block by up to 2 ps either way.
+- ``rst_n`` and ``cfg_rst_n`` have one setup arc each and no hold arc. The
+  arc is the delay from the pin to the synchronizer or to the gate in front
+  of it, whichever is worse against sign-off's bound. The chip bounds them
+  as sign-off does, with ``set_max_delay -ignore_clock_latency`` of one
+  period of their clock and ``set_false_path -hold`` from the pin.
+- ``test_mode`` and ``scan_en`` have no arcs, since functional mode holds
+  them at 0. ``scan_in`` and ``scan_out`` have the arcs of the first and
+  last flop of each chain. The ``shift`` mode and the TT corner have no
+  model.
+
+``make handoff`` reads every view back with ``scripts/check_views.py``. For
+the models, the block stands alone in a wrapper, read as above at each
+corner, with sign-off's port drivers, loads and budgets. Each budget counts
+from the clock arrival at the register that sign-off took as its reference at
+that corner. The worst setup and hold slack of each port is then compared
+with sign-off's own slack for that port. A model may read a slack at most
+10 ps below sign-off's, and never above it. On the ``srif_vt`` database the
+models read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - analysis
+     - ports
+     - model minus sign-off
+     - worst port, model (sign-off)
+   * - ``srif_ss_late.lib``
+     - setup
+     - 359
+     - -4.6 to -1.9 ps
+     - ``rst_n``, 39.6 ps (43.6 ps)
+   * - ``srif_ss_early.lib``
+     - hold
+     - 357
+     - -3.7 to -1.0 ps
+     - ``scan_in[6]``, 48.4 ps (50.0 ps)
+   * - ``srif_ff_late.lib``
+     - setup
+     - 359
+     - -6.4 to -2.1 ps
+     - ``rst_n``, 317.4 ps (321.2 ps)
+   * - ``srif_ff_early.lib``
+     - hold
+     - 357
+     - -3.7 to -2.4 ps
+     - ``fout_ready``, 1.4 ps (4.2 ps)
+
+The check fails when the FF late model is given in place of the FF early
+one. Hold at all 181 outputs then reads above sign-off's, by up to 68.5 ps.
 
 Outline, pins and supply
 ------------------------

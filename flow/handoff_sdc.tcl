@@ -23,40 +23,42 @@ if {$mode ne "func"} {
 }
 
 # MODEL CONSTRAINTS
-# write_timing_model counts a port's driving cell into every arc, the clock port's too, so the models are written
-# from a copy of the resolved constraints without set_driving_cell.
+# write_timing_model counts a port's driving cell into every arc, the clock port's too. The model constraints give
+# each input the slew of that driver at the model's corner instead, and time every port from zero against its own
+# clock, so that a port's slack in the model session reads directly as its arc.
 set in [open $out/srif_func.sdc]
-set text [read $in]
+set lines [split [read $in] \n]
 close $in
-set kept [lsearch -all -inline -not -regexp [split $text \n] {^set_driving_cell }]
-if {[regexp {set_driving_cell} [join $kept \n]]} {
-  error "a set_driving_cell of srif_func.sdc spans lines"
+set replaced {^(set_driving_cell|set_load|set_input_delay|set_output_delay) }
+set kept [lsearch -all -inline -not -regexp $lines $replaced]
+set removed [lsearch -all -inline -regexp $lines $replaced]
+if {[regexp {set_driving_cell|set_load|set_input_delay|set_output_delay} [join $kept \n]]
+    || [regexp -line {\\$} [join $removed \n]]} {
+  error "a port constraint of srif_func.sdc spans lines"
 }
-set model_sdc [open $work/srif_func_model.sdc w]
-puts -nonewline $model_sdc [join $kept \n]
-close $model_sdc
 
-# PORT TIMING AT SIGN-OFF
-# The worst path of each port group at each corner, for the comparison with the models.
-set groups {
-  rin_in {rin_valid rin_data[*] rin_last}
-  rin_ready rin_ready
-  fout_ready fout_ready
-  fout_out {fout_valid fout_data[*] fout_last}
-  reg_in {reg_req reg_write reg_addr[*] reg_wdata[*]}
-  reg_out {reg_ack reg_rdata[*] irq_done}
+set zero {}
+foreach line [lsearch -all -inline -regexp $removed {^set_(input|output)_delay }] {
+  if {![regexp {^(set_(?:input|output)_delay) \S+ -clock \[get_clocks \{(\w+)\}\].* \[get_ports \{([^ \}]+)\}\]$} \
+    $line -> command clock port]} {
+    error "cannot read the port delay: $line"
+  }
+  dict set zero "$command 0 -clock \[get_clocks {$clock}\] \[get_ports {$port}\]" 1
 }
-set report $work/port_timing.rpt
-close [open $report w]
-foreach corner {slow fast} {
-  foreach {group names} $groups {
-    set ports [get_ports $names]
-    set direction [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
-    foreach delay {max min} {
-      set file [open $report a]
-      puts $file "GROUP $group $corner $delay"
-      close $file
-      report_checks $direction $ports -path_delay $delay -scenes $corner -format full_clock_expanded -digits 3 >> $report
+
+# The slow scene gives the largest slews and the fast scene the smallest.
+foreach {suffix bound} {ss max ff min} {
+  set model_sdc [open $work/srif_func_model_$suffix.sdc w]
+  puts $model_sdc [join $kept \n]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set slew [get_property $port slew_${bound}_$edge]
+      puts $model_sdc [format "set_input_transition -%s %.4f \[get_ports {%s}\]" $edge $slew $name]
     }
   }
+  puts $model_sdc [join [dict keys $zero] \n]
+  close $model_sdc
+  puts [format "handoff model constraints %s: %d port delays from zero, clk slew %.1f ps" \
+    $suffix [dict size $zero] [get_property [get_ports clk] slew_${bound}_rise]]
 }

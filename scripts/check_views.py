@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import hashlib
 import os
 import re
@@ -7,14 +8,11 @@ import sys
 import tomllib
 
 # BOUNDS
-# The models carry no OCV derate and no port driver, which the sign-off's reports do. Both are taken out of the
-# report's paths before the comparison, and what stays is the slew at the first cell behind each port (an ideal edge
-# in the model, the driver's edge at sign-off).
-ARC_TOLERANCE_PS = 10.0
-# The written model holds one delay table an arc, the late one, so its shortest clock to output is a late delay.
-# OpenSTA's early delays through the same cells are about 2.5% shorter even without derates, so hold that a receiving
-# flop reads from the model is optimistic by up to this much.
-OUTPUT_MIN_TOLERANCE_PS = 30.0
+# A model may read a port's slack below sign-off's by at most this much, and never above it. The models carry 3 ps of
+# guard on every arc.
+PESSIMISM_BOUND_PS = 10.0
+# Sign-off's clock arrival at its reference register against the model's, seen through the port's driver
+ANCHOR_TOLERANCE_PS = 5.0
 LOAD_FF = 10.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
@@ -36,7 +34,8 @@ PORT_GROUPS = {
     "reg_in": (r"reg_req|reg_write|reg_addr\[\d+\]|reg_wdata\[\d+\]", "input", "cfg_clk"),
     "reg_out": (r"reg_ack|reg_rdata\[\d+\]|irq_done", "output", "cfg_clk"),
 }
-CORNERS = {"slow": "ss", "fast": "ff"}
+CORNERS = {"SS": "ss", "FF": "ff"}
+SIDES = ("late", "early")
 
 failures = []
 
@@ -384,6 +383,7 @@ def liberty_model(path):
                     if template["attrs"].get("variable_1") not in ("total_output_net_capacitance", None):
                         raise SystemExit(f"check_views: FAIL, {path}: table over {template['attrs']['variable_1']}")
                 arc[table["kind"]] = table_value(table, LOAD_FF)
+                arc.setdefault("tables", {})[table["kind"]] = numbers(table["attrs"]["values"])
             arcs.append(arc)
 
     for node in cells[0]["groups"]:
@@ -406,128 +406,257 @@ def liberty_model(path):
     return library, pins, supplies, arcs
 
 
-def check_models(handoff, spec, netlist, connected, reports):
+def check_models(handoff, spec, netlist, connected):
     models = {}
     for corner, suffix in CORNERS.items():
-        path = os.path.join(handoff, f"srif_{suffix}.lib")
-        library, pins, supplies, arcs = liberty_model(path)
-        models[corner] = arcs
-        name = f"srif_{suffix}.lib"
-        if library["args"] != [f"srif_{suffix}"]:
-            fail(f"{name}: library {library['args']}")
-        if set(pins) != set(netlist):
-            fail(f"{name}: pins differ from the netlist's ports: {sorted(set(pins) ^ set(netlist))[:10]}")
-        for pin, direction in pins.items():
-            if pin in netlist and direction != netlist[pin]:
-                fail(f"{name}: pin {pin} is {direction}, the netlist has {netlist[pin]}")
-        if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
-            fail(f"{name}: supply pins {supplies}")
-        note(f"{name}: {len(pins)} pins and {len(supplies)} supply pins as in the netlist, {len(arcs)} arcs, "
-             f"{library['attrs'].get('nom_voltage')} V, {library['attrs'].get('nom_temperature')} C")
+        for side in SIDES:
+            name = f"srif_{suffix}_{side}.lib"
+            library, pins, supplies, arcs = liberty_model(os.path.join(handoff, name))
+            models[(corner, side)] = {(arc["pin"], arc["related"], arc["type"]): arc for arc in arcs}
+            if len(models[(corner, side)]) != len(arcs):
+                fail(f"{name}: two arcs share a pin, clock and type")
+            if library["args"] != [f"srif_{suffix}_{side}"]:
+                fail(f"{name}: library {library['args']}")
+            if set(pins) != set(netlist):
+                fail(f"{name}: pins differ from the netlist's ports: {sorted(set(pins) ^ set(netlist))[:10]}")
+            for pin, direction in pins.items():
+                if pin in netlist and direction != netlist[pin]:
+                    fail(f"{name}: pin {pin} is {direction}, the netlist has {netlist[pin]}")
+            if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
+                fail(f"{name}: supply pins {supplies}")
+            note(f"{name}: {len(pins)} pins and {len(supplies)} supply pins as in the netlist, {len(arcs)} arcs, "
+                 f"{library['attrs'].get('nom_voltage')} V, {library['attrs'].get('nom_temperature')} C")
 
-        # Every connected port with a clock in the interface specification has its arcs.
-        for pin, port in spec.items():
-            clock = port["clock"]
-            if clock not in ("clk", "cfg_clk") or pin.startswith("scan_") or pin not in connected:
-                continue
-            kinds = {arc["type"] for arc in arcs if arc["pin"] == pin and arc["related"] == clock}
-            wanted = {"setup_rising", "hold_rising"} if port["direction"] == "input" else {"rising_edge"}
-            if not wanted <= kinds:
-                fail(f"{name}: {pin} lacks {sorted(wanted - kinds)} arcs from {clock}")
-
-        # The worst arc of each port group against the sign-off's worst path.
-        for group, (pattern, direction, clock) in PORT_GROUPS.items():
-            members = [arc for arc in arcs if re.fullmatch(pattern, arc["pin"]) and arc["related"] == clock]
-            for delay in ("max", "min"):
-                reference = reports.get((group, corner, delay))
-                if reference is None:
-                    fail(f"port_timing.rpt has no path for {group} {corner} {delay}")
+            # Every connected port with a clock in the interface specification has its arcs.
+            for pin, port in spec.items():
+                clock = port["clock"]
+                if clock not in ("clk", "cfg_clk") or pin.startswith("scan_") or pin not in connected:
                     continue
-                if direction == "input":
-                    kind = "setup_rising" if delay == "max" else "hold_rising"
-                    values = [value for arc in members if arc["type"] == kind
-                              for key, value in arc.items() if key in ("rise_constraint", "fall_constraint")]
-                    label = "setup" if delay == "max" else "hold"
-                else:
-                    values = [value for arc in members if arc["type"] == "rising_edge"
-                              for key, value in arc.items() if key in ("cell_rise", "cell_fall")]
-                    label = "clock to output " + delay
-                if not values:
-                    fail(f"{name}: no {label} arc for {group}")
-                    continue
-                model = max(values) if (direction == "input" or delay == "max") else min(values)
-                difference = model - reference
-                bound = OUTPUT_MIN_TOLERANCE_PS if (direction == "output" and delay == "min") else ARC_TOLERANCE_PS
-                verdict = "ok" if abs(difference) <= bound else "over the bound"
-                print(f"     {name} {group:10s} {label:21s} model {model:8.1f} ps  sign-off {reference:8.1f} ps  "
-                      f"difference {difference:+6.1f} ps  bound {bound:.0f} ps  {verdict}")
-                if abs(difference) > bound:
-                    fail(f"{name}: {group} {label} differs from sign-off by {difference:+.1f} ps")
+                kinds = {kind for (arc_pin, related, kind) in models[(corner, side)] if arc_pin == pin
+                         and related == clock}
+                wanted = {"setup_rising", "hold_rising"} if port["direction"] == "input" else {"rising_edge"}
+                if pin in ("rst_n", "cfg_rst_n"):
+                    wanted = {"setup_rising"}
+                if not wanted <= kinds:
+                    fail(f"{name}: {pin} lacks {sorted(wanted - kinds)} arcs from {clock}")
 
-    # A fast model with the slow corner's delays would hide hold misses at the top.
-    for arc in models["slow"]:
-        if arc["type"] != "rising_edge" or "cell_rise" not in arc:
+    # Both models of a corner hold the same arcs and constraints. Each early clock-to-output lies below the late one
+    # at every load, and the fast corner's late one below the slow corner's.
+    for corner, suffix in CORNERS.items():
+        late, early = models[(corner, "late")], models[(corner, "early")]
+        if set(late) != set(early):
+            fail(f"srif_{suffix}_early.lib and srif_{suffix}_late.lib hold different arcs")
             continue
-        fast = [other for other in models["fast"] if (other["pin"], other["related"], other["type"]) ==
-                (arc["pin"], arc["related"], arc["type"]) and "cell_rise" in other]
-        if fast and fast[0]["cell_rise"] >= arc["cell_rise"]:
-            fail(f"srif_ff.lib: {arc['pin']} clock to output {fast[0]['cell_rise']:.1f} ps is not below "
+        below = 0
+        for key, arc in late.items():
+            for kind, values in arc.get("tables", {}).items():
+                other = early[key]["tables"].get(kind)
+                if kind.endswith("_constraint") and other != values:
+                    fail(f"srif_{suffix}_early.lib: {' '.join(key)} {kind} differs from the late model's")
+                elif kind in ("cell_rise", "cell_fall") and key[2] == "rising_edge":
+                    if len(other) != len(values) or any(low >= high for low, high in zip(other, values)):
+                        fail(f"srif_{suffix}_early.lib: {key[0]} {kind} {other[0]:.1f} ps is not below the late "
+                             f"model's {values[0]:.1f} ps")
+                    else:
+                        below += 1
+        note(f"srif_{suffix}_early.lib: the late model's constraints, {below} clock-to-output tables below the late "
+             f"model's")
+    for key, arc in models[("SS", "late")].items():
+        fast = models[("FF", "late")].get(key)
+        if key[2] == "rising_edge" and fast and fast["cell_rise"] >= arc["cell_rise"]:
+            fail(f"srif_ff_late.lib: {key[0]} clock to output {fast['cell_rise']:.1f} ps is not below "
                  f"the SS model's {arc['cell_rise']:.1f} ps")
 
 
 # SIGN-OFF PORT TIMING
-# The sign-off's worst path of each group as the model states it (setup or hold of an input, or the clock to output
-# delay at the port), with the OCV derate and the ports' drivers taken out.
-def parse_port_report(path, derates):
-    found = {}
-    chunks = re.split(r"^GROUP (\S+) (\S+) (max|min)\n", read_text(path), flags=re.M)
-    if len(chunks) < 4:
-        raise SystemExit(f"check_views: FAIL, {path} holds no port groups")
-    for index in range(1, len(chunks), 4):
-        group, corner, delay, body = chunks[index:index + 4]
-        if "No paths found" in body:
+# Sign-off's worst slack at each port in functional mode: at an output the slack of the port itself, at an input
+# the worst slack of the endpoints whose worst path starts there. Also the register that the budgets count from.
+def signoff_ports(path):
+    slacks = {}
+    references = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "reference":
+            if len(fields) != 4:
+                raise SystemExit(f"check_views: FAIL, {path} line {number}: cannot read {line!r}")
+            references[fields[1]] = (fields[2], float(fields[3]) * 1000)
+        elif fields[0] == "slack":
+            if len(fields) != 7:
+                raise SystemExit(f"check_views: FAIL, {path} line {number}: cannot read {line!r}")
+            bound, check, output, value, endpoint, startpoint = fields[1:]
+            port = endpoint if output == "1" else startpoint
+            if output == "0" and "/" in startpoint:
+                continue
+            key = (port, bound)
+            slacks[key] = min(slacks.get(key, float("inf")), float(value) * 1000)
+    if not slacks or not references:
+        raise SystemExit(f"check_views: FAIL, {path} holds no port slacks or no reference registers")
+    return slacks, references
+
+
+def model_registers(path):
+    registers = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "register" and len(fields) == 4:
+            registers[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] not in ("derate", "arc"):
+            raise SystemExit(f"check_views: FAIL, {path} line {number}: cannot read {line!r}")
+    return registers
+
+
+# THE MODELS IN A CHIP'S TIMING
+# The block stands alone in a wrapper, read as a chip's STA reads it: the late model for max and the early model for
+# min analysis, the chip's derates on its own cells but none on the block's arcs, port drivers and loads from the
+# constraints. Each port delay counts from the block's clock pin plus the arrival at sign-off's reference register
+# that the model session read, late for max and early for min analysis.
+WRAPPER_STA = """
+read_liberty {driver}
+read_liberty -max {late}
+read_liberty -min {early}
+read_verilog {verilog}
+link_design srif_top
+read_sdc {sdc}
+foreach port [concat [all_inputs] [all_outputs]] {{
+  puts "SLACK [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+}}
+foreach pin [get_pins u_srif/*clk] {{
+  puts "CLOCK [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}}
+"""
+
+
+def wrapper_verilog(netlist_text, path):
+    header = re.search(r"^module srif \((.*?)\);", netlist_text, re.S | re.M)
+    body = netlist_text[header.end():]
+    declarations = re.findall(r"^ (input|output)\s+(\[\d+:\d+\]\s+)?(\w+);", body, re.M)
+    lines = [f"module srif_top ({', '.join(name for _, _, name in declarations)});"]
+    lines += [f"  {direction} {(width or '').strip()} {name};".replace("  ;", ";") for direction, width, name in
+              declarations]
+    lines.append(f"  srif u_srif ({', '.join(f'.{name}({name})' for _, _, name in declarations)});")
+    lines.append("endmodule")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def wrapper_sdc(resolved, registers, references, path):
+    clocks = dict(re.findall(r"^create_clock -name (\w+) .*\[get_ports \{(\w+)\}\]$", resolved, re.M))
+    lines = []
+    for line in resolved.splitlines():
+        match = re.match(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay "
+                         r"-reference_pin \[get_pins \{[^}]+\}\] (\[get_ports \{[^}]+\}\])$", line)
+        if match:
+            direction, value, clock, bound, ports = match.groups()
+            if clock not in references or references[clock][0] not in registers:
+                raise SystemExit(f"check_views: FAIL, no model arrival at sign-off's reference register of {clock}")
+            late, early = registers[references[clock][0]]
+            shift = late if bound == "max" else early
+            if direction == "output":
+                shift = -shift
+            lines.append(f"set_{direction}_delay {float(value) + shift:.4f} -clock [get_clocks {{{clock}}}] -{bound} "
+                         f"-add_delay -reference_pin [get_pins {{u_srif/{clocks[clock]}}}] {ports}")
+        elif line.startswith("set_timing_derate") and "get_lib_cells" in line:
             continue
-        lines = [line for line in body.splitlines() if re.match(r"^\s*-?\d+\.\d+\s", line)]
-        steps = []
-        for line in lines:
-            match = re.match(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)?\s*([v^])?\s*(.*)$", line)
-            if not match:
-                raise SystemExit(f"check_views: FAIL, {path}: cannot parse {line!r}")
-            increment, time, _, text = match.groups()
-            steps.append((float(increment), float(time) if time else None, text.strip()))
-        arrival = re.search(r"^\s*(-?\d+\.\d+)\s+data arrival time", body, re.M)
-        if not arrival:
-            raise SystemExit(f"check_views: FAIL, {path}: {group} {corner} {delay} has no data arrival time")
-        arrival = float(arrival.group(1))
-        try:
-            launch_end = next(i for i, step in enumerate(steps) if step[2] == "data arrival time")
-        except StopIteration:
-            raise SystemExit(f"check_views: FAIL, {path}: {group} {corner} {delay} has no data arrival line")
-        launch = steps[:launch_end]
-        capture = steps[launch_end + 1:]
-        late, early = (derates["late"], derates["early"]) if delay == "max" else (derates["early"], derates["late"])
-        kind = PORT_GROUPS[group][1]
-        if kind == "input":
-            port_line = next((step for step in launch if step[2].endswith("(in)") and "external" not in step[2]
-                              and not step[2].startswith(("clk ", "cfg_clk "))), None)
-            edge_time = capture[0][1] if capture else None
-            clock_in = next((step for step in capture if re.match(r"^(clk|cfg_clk) \(in\)$", step[2])), None)
-            clock_end = [step for step in capture if step[1] is not None and not step[2].startswith(
-                ("clock uncertainty", "clock reconvergence", "library", "data required", "time borrowed"))]
-            check = next((step for step in capture if step[2].startswith(("library setup", "library hold"))), None)
-            if None in (port_line, edge_time, clock_in, check) or not clock_end:
-                raise SystemExit(f"check_views: FAIL, {path}: cannot find the port, clock or check of "
-                                 f"{group} {corner} {delay}")
-            data = (arrival - port_line[1]) / late
-            clock = (clock_end[-1][1] - edge_time - clock_in[0]) / early
-            margin = -check[0] if delay == "max" else check[0]
-            found[(group, corner, delay)] = data - clock + margin if delay == "max" else clock - data + margin
+        elif line.startswith(("set_input_delay", "set_output_delay")):
+            raise SystemExit(f"check_views: FAIL, cannot read the port delay {line!r}")
         else:
-            clock_in = next((step for step in launch if re.match(r"^(clk|cfg_clk) \(in\)$", step[2])), None)
-            if clock_in is None:
-                raise SystemExit(f"check_views: FAIL, {path}: no clock port in {group} {corner} {delay}")
-            found[(group, corner, delay)] = (arrival - launch[0][1] - clock_in[0]) / late
-    return found
+            lines.append(line)
+    text = "\n".join(lines)
+    # Sign-off bounds the reset inputs without the capture clock's latency, since their paths end at no register.
+    text, count = re.subn(r"^set_max_delay\\\n(\s+-from \[get_ports)", r"set_max_delay -ignore_clock_latency\\\n\1",
+                          text, flags=re.M)
+    if count != 2:
+        raise SystemExit(f"check_views: FAIL, srif_func.sdc has {count} max delays from ports, not two")
+    text += "\nset_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_srif]"
+    text += "\nset_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_srif]\n"
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text)
+
+
+def check_against_signoff(handoff, work, signoff, kit, netlist, netlist_text):
+    folder = os.path.join(work, "wrapper")
+    os.makedirs(folder, exist_ok=True)
+    verilog = os.path.join(folder, "srif_top.v")
+    wrapper_verilog(netlist_text, verilog)
+    resolved = read_text(os.path.join(handoff, "srif_func.sdc"))
+    for corner, suffix in CORNERS.items():
+        slacks, references = signoff_ports(os.path.join(signoff, "timing", "func", corner, "sta.tsv"))
+        registers = model_registers(os.path.join(work, f"model_{suffix}.tsv"))
+        sdc = os.path.join(folder, f"srif_top_{suffix}.sdc")
+        wrapper_sdc(resolved, registers, references, sdc)
+        drivers = glob.glob(os.path.join(kit, "lib", "NLDM", f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_*.lib*"))
+        if len(drivers) != 1:
+            fail(f"the kit's INVBUF RVT library at {corner} is missing or not unique: {drivers}")
+            continue
+        script = WRAPPER_STA.format(driver=drivers[0], late=os.path.join(handoff, f"srif_{suffix}_late.lib"),
+                                    early=os.path.join(handoff, f"srif_{suffix}_early.lib"), verilog=verilog, sdc=sdc)
+        output = run_sta(script, f"wrapper at {corner}")
+        if output is None:
+            continue
+        unmatched = re.findall(r"^\[?WARNING.*not found.*$|^Warning.*not found.*$", output, re.M | re.I)
+        if unmatched:
+            fail(f"wrapper at {corner}: {len(unmatched)} names not found: {unmatched[0]}")
+        found = {}
+        for name, high, low in re.findall(r"^SLACK (\S+) (\S+) (\S+)$", output, re.M):
+            found[(name, "max")] = float(high) if high != "INF" else None
+            found[(name, "min")] = float(low) if low != "INF" else None
+
+        # Anchors
+        clock_pins = {name: (float(late), float(early)) for name, late, early in
+                      re.findall(r"^CLOCK u_srif/(\S+) (\S+) (\S+)$", output, re.M)}
+        clocks = dict(re.findall(r"^create_clock -name (\w+) .*\[get_ports \{(\w+)\}\]$", resolved, re.M))
+        for clock, (register, mean) in references.items():
+            if clock not in clocks or clocks[clock] not in clock_pins:
+                fail(f"wrapper at {corner}: no arrival at the block's pin of {clock}")
+                continue
+            late, early = registers[register]
+            pin_late, pin_early = clock_pins[clocks[clock]]
+            seen = (pin_late + late + pin_early + early) / 2
+            line = (f"{clock} at {corner}: sign-off's mean arrival {mean:.1f} ps at {register}, the model's "
+                    f"{seen:.1f} ps through the wrapper's driver")
+            if abs(seen - mean) > ANCHOR_TOLERANCE_PS:
+                fail(line)
+            else:
+                note(line)
+
+        # Ports
+        compared = {}
+        for (port, bound), reference in sorted(slacks.items()):
+            if port not in netlist:
+                fail(f"sign-off at {corner} names a port {port} that the netlist lacks")
+                continue
+            model = found.get((port, bound))
+            if model is None:
+                fail(f"srif_{suffix}_{'late' if bound == 'max' else 'early'}.lib: {port} is untimed in the wrapper, "
+                     f"sign-off reads {reference:.1f} ps")
+                continue
+            compared[(port, bound)] = (model, reference)
+        for bound, side, label in (("max", "late", "setup"), ("min", "early", "hold")):
+            name = f"srif_{suffix}_{side}.lib"
+            differences = {port: model - reference for (port, which), (model, reference) in compared.items()
+                           if which == bound}
+            if not differences:
+                fail(f"{name}: no port to compare with sign-off's {label} slack")
+                continue
+            over = {port: value for port, value in differences.items() if value > 0.0}
+            under = {port: value for port, value in differences.items() if value < -PESSIMISM_BOUND_PS}
+            for port, value in sorted(over.items())[:10]:
+                fail(f"{name}: {port} {label} slack {compared[(port, bound)][0]:.1f} ps is above sign-off's "
+                     f"{compared[(port, bound)][1]:.1f} ps by {value:.1f} ps")
+            for port, value in sorted(under.items())[:10]:
+                fail(f"{name}: {port} {label} slack {compared[(port, bound)][0]:.1f} ps is below sign-off's "
+                     f"{compared[(port, bound)][1]:.1f} ps by {-value:.1f} ps, more than {PESSIMISM_BOUND_PS:.0f} ps")
+            if len(over) > 10 or len(under) > 10:
+                fail(f"{name}: {len(over)} ports above and {len(under)} ports too far below sign-off in all")
+            worst = min(differences.items(), key=lambda item: compared[(item[0], bound)][0])
+            note(f"{name}: {label} slack at {len(differences)} ports, {min(differences.values()):+.1f} to "
+                 f"{max(differences.values()):+.1f} ps from sign-off's, worst port {worst[0]} "
+                 f"{compared[(worst[0], bound)][0]:.1f} ps (sign-off {compared[(worst[0], bound)][1]:.1f} ps)")
+        timed = {port for (port, bound), value in found.items() if value is not None}
+        unread = sorted(timed - {port for port, _ in slacks})
+        if unread:
+            note(f"at {corner}, {len(unread)} ports timed in the wrapper have no sign-off figure of their own: "
+                 f"{', '.join(unread[:6])}{' ...' if len(unread) > 6 else ''}")
 
 
 # CONSTRAINTS
@@ -579,8 +708,8 @@ STA_MODELS = """
 foreach path {{{models}}} {{
   read_liberty $path
 }}
-foreach suffix {{ss ff}} {{
-  puts "MODEL srif_$suffix [llength [get_lib_pins srif_$suffix/srif/*]]"
+foreach name {{{names}}} {{
+  puts "MODEL $name [llength [get_lib_pins $name/srif/*]]"
 }}
 """
 STA_MODE = """
@@ -615,16 +744,16 @@ def run_sta(script, label):
 
 
 def check_with_sta(handoff, kit):
-    models = " ".join(os.path.join(handoff, f"srif_{suffix}.lib") for suffix in ("ss", "ff"))
-    output = run_sta(STA_MODELS.format(models=models), "srif_ss.lib, srif_ff.lib")
+    names = [f"srif_{suffix}_{side}" for suffix in CORNERS.values() for side in SIDES]
+    models = " ".join(os.path.join(handoff, f"{name}.lib") for name in names)
+    output = run_sta(STA_MODELS.format(models=models, names=" ".join(names)), "timing models")
     if output is not None:
         counts = dict(re.findall(r"^MODEL (\S+) (\d+)$", output, re.M))
         warnings = re.findall(r"^\[?Warning.*$|^\[WARNING.*$", output, re.M)
-        if sorted(counts) != ["srif_ff", "srif_ss"] or warnings:
+        if sorted(counts) != sorted(names) or warnings or len(set(counts.values())) != 1:
             fail(f"OpenSTA read the models with {len(warnings)} warnings and pins {counts}")
         else:
-            note(f"OpenSTA reads srif_ss.lib and srif_ff.lib, {counts['srif_ss']} pins each" if counts["srif_ss"] ==
-                 counts["srif_ff"] else f"OpenSTA reads the models, pins {counts}")
+            note(f"OpenSTA reads the four models, {counts[names[0]]} pins each")
     libraries = []
     for vt in ("LVT", "RVT", "SLVT"):
         for group, release in KIT_LIBERTY.items():
@@ -692,6 +821,7 @@ def main():
     parser.add_argument("handoff")
     parser.add_argument("--work", required=True)
     parser.add_argument("--signed-off", required=True)
+    parser.add_argument("--signoff", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--limits", default="signoff/srif.limits.toml")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms",
@@ -729,12 +859,8 @@ def main():
     check_gds(view("srif.gds"), lef)
 
     # TIMING MODELS
-    derates = dict(re.findall(r"^set_timing_derate -(early|late) (\S+)$", read_text(view("srif_func.sdc")), re.M))
-    if sorted(derates) != ["early", "late"]:
-        raise SystemExit("check_views: FAIL, srif_func.sdc has no plain early and late derates")
-    derates = {side: float(value) for side, value in derates.items()}
-    reports = parse_port_report(os.path.join(args.work, "port_timing.rpt"), derates)
-    check_models(args.handoff, spec, netlist, connected, reports)
+    check_models(args.handoff, spec, netlist, connected)
+    check_against_signoff(args.handoff, args.work, args.signoff, args.kit, netlist, netlist_text)
 
     # CONSTRAINTS
     for mode in ("func", "shift"):
