@@ -4,6 +4,7 @@
 SRIF_THREADS_cts := 4
 SRIF_THREADS_route := 12
 SRIF_THREADS_eco := 12
+SRIF_THREADS_hold := 8
 SRIF_THREADS_final := 4
 SRIF_THREADS_route_timing := 4
 SRIF_THREADS_gds := 1
@@ -19,11 +20,12 @@ SRIF_FINAL := $(SRIF_BUILD)/final
 SRIF_KIT := $(FLOW_HOME)/platforms/asap7
 SRIF_BACK_COMMON := flow/corners.tcl constraints/srif_common.sdc constraints/srif_func.sdc
 
-.PHONY: cts route eco final gds route-timing srif-routed-picture
+.PHONY: cts route eco hold final gds route-timing srif-routed-picture
 
 cts: $(SRIF_BUILD)/cts.odb
 route: $(SRIF_BUILD)/route.odb
 eco: $(SRIF_BUILD)/eco.odb
+hold: $(SRIF_BUILD)/hold.odb
 final: $(SRIF_FINAL)/final.odb $(SRIF_BUILD)/synth/1_synth.v route-timing
 gds: $(SRIF_FINAL)/final.gds
 route-timing: $(SRIF_BUILD)/reports/route_timing_func.rpt $(SRIF_BUILD)/reports/route_timing_shift.rpt
@@ -41,7 +43,9 @@ $(eval $(call srif_back_stamp,cts,$(SRIF_BUILD)/detail_place.odb flow/cts.tcl fl
   scripts/scan_check.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,route,$(SRIF_BUILD)/cts.odb flow/route.tcl $(SRIF_BACK_COMMON)))
 $(eval $(call srif_back_stamp,eco,$(SRIF_BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(SRIF_BACK_COMMON)))
-$(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/eco.odb flow/finish.tcl flow/corners.tcl))
+$(eval $(call srif_back_stamp,hold,$(SRIF_BUILD)/eco.odb flow/hold_eco.tcl flow/eco_route.mk flow/eco_route.tcl \
+  scripts/eco_splice.py scripts/wires_kept.py $(SRIF_BACK_COMMON)))
+$(eval $(call srif_back_stamp,final,$(SRIF_BUILD)/hold.odb flow/finish.tcl flow/corners.tcl))
 $(eval $(call srif_back_stamp,route_timing,$(SRIF_FINAL)/final.odb flow/route_timing.tcl flow/clock_tree.tcl \
   $(SRIF_BACK_COMMON) constraints/srif_shift.sdc))
 $(eval $(call srif_back_stamp,gds,$(SRIF_FINAL)/final.def flow/stream.sh flow/def_stubs.py $(SRIF_KIT)/KLayout/asap7.lyt))
@@ -58,6 +62,31 @@ $(eval $(call srif_back_stage,$(SRIF_BUILD)/cts.odb,cts,flow/cts.tcl))
 $(eval $(call srif_back_stage,$(SRIF_BUILD)/route.odb,route,flow/route.tcl))
 $(eval $(call srif_back_stage,$(SRIF_BUILD)/eco.odb,eco,flow/eco.tcl))
 $(eval $(call srif_back_stage,$(SRIF_FINAL)/final.odb,final,flow/finish.tcl))
+
+# HOLD DELAY CELLS
+# Endpoints that the ECO stage's swaps left under its margin get delay cells. Only the nets whose pins changed
+# are routed, with every other wire held (flow/eco_route.tcl), and the result is checked net by net against the
+# input. With nothing to mend, the ECO stage's database passes on as it is.
+SRIF_HOLD := $(SRIF_BUILD)/hold
+SRIF_HOLD_ROUTE := $(MAKE) --no-print-directory -f flow/eco_route.mk FLOW_HOME=$(FLOW_HOME) \
+  ECO_ROUTE_THREADS=$(SRIF_THREADS_hold) ECO_ROUTE_DEF=$(SRIF_HOLD)/placed.def \
+  ECO_ROUTE_NETS=$(SRIF_HOLD)/changed_nets.txt ECO_ROUTE_OUT=$(SRIF_HOLD)/route $(SRIF_HOLD)/route/wires_kept.log
+
+$(SRIF_BUILD)/hold.odb: $(SRIF_BUILD)/hold.sha
+	@echo "hold, log in $(SRIF_BUILD)/logs/hold.log"
+	@rm -rf $(SRIF_HOLD) && mkdir -p $(SRIF_HOLD)
+	@$(call SRIF_BACK_OPENROAD,hold) flow/hold_eco.tcl > $(SRIF_BUILD)/logs/hold.log 2>&1 \
+	  || { tail -30 $(SRIF_BUILD)/logs/hold.log; exit 1; }
+	@grep -h "^hold eco" $(SRIF_BUILD)/logs/hold.log
+	@if [ -s $(SRIF_HOLD)/changed_nets.txt ]; then \
+	  $(SRIF_HOLD_ROUTE) >> $(SRIF_BUILD)/logs/hold.log 2>&1 \
+	  && cat $(SRIF_BUILD)/reports/eco_drc.rpt $(SRIF_HOLD)/route/drc.rpt > $(SRIF_BUILD)/reports/hold_drc.rpt \
+	  && cp $(SRIF_HOLD)/route/final/final.odb $@ \
+	  || { rm -f $@; tail -30 $(SRIF_BUILD)/logs/hold.log; exit 1; }; \
+	else \
+	  cp $(SRIF_BUILD)/reports/eco_drc.rpt $(SRIF_BUILD)/reports/hold_drc.rpt && cp $(SRIF_BUILD)/eco.odb $@; \
+	fi
+	@grep -h "^eco route\|^wires kept" $(SRIF_BUILD)/logs/hold.log || true
 
 $(SRIF_BUILD)/reports/route_timing_%.rpt: $(SRIF_BUILD)/route_timing.sha
 	@echo "routed timing, $*, log in $(SRIF_BUILD)/logs/route_timing_$*.log"

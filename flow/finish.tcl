@@ -1,5 +1,5 @@
 set build $::env(SRIF_BUILD)
-read_db $build/eco.odb
+read_db $build/hold.odb
 source flow/corners.tcl
 set block [ord::get_db_block]
 file mkdir $build/final
@@ -7,6 +7,19 @@ file mkdir $build/final
 # CHECKS
 # Every supply pin on its net, every row filled, no unrouted net and no open router marker.
 global_connect
+
+# SPARE CELLS
+# A database read back from DEF has lost the spare gates' dont_touch, so it is set again.
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr spares
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_low [$net getName]]} { $net setDoNotTouch 1 }
+}
+puts "final: $spares spare gates and ties dont_touch"
 check_placement -verbose
 set open_nets 0
 foreach net [$block getNets] {
@@ -20,7 +33,7 @@ foreach net [$block getNets] {
 if {$open_nets} {
   error "$open_nets nets have no wires"
 }
-set report [open $build/reports/eco_drc.rpt]
+set report [open $build/reports/hold_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 if {$markers} {
