@@ -53,6 +53,17 @@ Rules that the stage holds:
   stage moves the gates inferred at synthesis off their tie. The stitch stage
   moves any gate that is still elsewhere and reports how many it moved.
 
+Spare flops
+-----------
+
+The 112 spare flops (104 in ``clk``, 8 in ``cfg_clk``) are scan flops like the
+others. Their CLK pins are on the free-running clock roots and their SE pins
+on the nearest flop's scan enable net, so the stitch stage finds their domain
+as it finds any other flop's and shares them out with the chains of their
+strip. Their D is tied low. A metal-only ECO that uses one rewires its D and
+the loads of its QN, and leaves its chain links as they are, so chain lengths
+and shift timing stay those of the base.
+
 Polarity
 --------
 

@@ -11,7 +11,8 @@ are in the interface specification. These notes give what the chip needs
 around the block.
 
 Figures that come from a layout are those of the leakage ECO's database of
-run 14-fifth-pass, release 1.0, which passed sign-off (``srif_vt``).
+run 14-fifth-pass, release 1.0, which passed sign-off (``srif_vt``), unless a
+section names run 15-sixth-pass, the base of release 1.1 with spare cells.
 
 Operation
 ---------
@@ -417,7 +418,8 @@ Scan and test controls
 ----------------------
 
 The block is full scan with 16 chains, each of one clock domain, and no
-lockup latches. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The
+lockup latches. The chain lengths below are those of run 15-sixth-pass, whose
+spare flops joined the chains. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The
 scan flop has only an inverted output, so a chain of odd length inverts its
 data.
 
@@ -428,17 +430,17 @@ data.
      - clock
      - length
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+   * - 0 to 11, 13
      - ``clk``
-     - 1,187
-     - inverted
-   * - 14
-     - ``clk``
-     - 1,186
+     - 1,194
      - not inverted
+   * - 12, 14
+     - ``clk``
+     - 1,193
+     - inverted
    * - 15
      - ``cfg_clk``
-     - 71
+     - 79
      - inverted
 
 - ``scan_en`` = 1 shifts every chain and also enables every clock gate, so
@@ -450,6 +452,24 @@ data.
   ``test_mode`` = 1 and ``scan_en`` = 0 has no constraints of its own, and
   no test patterns are delivered. The design-for-test notes describe how the
   chains are ordered and the shift simulation that checks them.
+
+Spare cells
+-----------
+
+From release 1.1 the block carries 1,232 spare cells (144.5 um2) for
+metal-only ECOs, in 56 clusters of 22: four INVx2, two BUFx2, three NAND2x1,
+three NOR2x1, two AOI21x1, two OAI21x1, one XOR2x1, two AO22x1 (the
+two-input mux), two SDFHx1 scan flops and a TIELOx1 that ties every input.
+
+- Nine clusters stand along each lane strip's logic channel, three across
+  the centre band under each SRAM column, and eight at the north edge beside
+  the register bridge. The floorplan picture in the README marks them.
+- 104 spare flops are clocked by ``clk`` and 8, in the north-edge clusters,
+  by ``cfg_clk``. They hang on the free-running clock tree and are part of
+  the scan chains, so an ECO rewires only their D and the loads of their QN.
+- The gates are RVT after the leakage ECO and dont_touch. Cluster names
+  follow the region, for example ``spare_lane1_8_nand2x1_0`` or
+  ``spare_north3_flop_1``.
 
 Estimates
 ---------

@@ -461,6 +461,64 @@ The RTL supports LANES = 3 and 5 and the bench passes at both with cases
 regenerated for them. retri_cycles is 36,834 at 4 lanes, 49,578 at 3 and
 32,758 at 5.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base carries spare cells for a metal-only ECO. They are
+created right after global placement (flow/spares.tcl), about 1% of the
+standard-cell area, in 56 clusters spread over the block:
+
+- nine clusters along each lane strip's logic channel,
+- three across the centre band under each SRAM column,
+- eight at the north edge beside the register bridge, four with ``clk``
+  flops and four with ``cfg_clk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - a cluster
+     - in all
+   * - INVx2
+     - 4
+     - 224
+   * - BUFx2
+     - 2
+     - 112
+   * - NAND2x1
+     - 3
+     - 168
+   * - NOR2x1
+     - 3
+     - 168
+   * - AOI21x1
+     - 2
+     - 112
+   * - OAI21x1
+     - 2
+     - 112
+   * - XOR2x1
+     - 1
+     - 56
+   * - AO22x1 (the two-input mux, which the kit lacks)
+     - 2
+     - 112
+   * - SDFHx1 scan flop
+     - 2
+     - 112 (104 ``clk``, 8 ``cfg_clk``)
+   * - TIELOx1
+     - 1
+     - 56
+
+That is 1,232 cells and 144.5 um2. Every gate input and every spare flop's D
+is tied low by the cluster's tie cell, and the outputs are open. The gates,
+tie cells and tie nets are dont_touch, so no repair removes or resizes them.
+The spare flops hang on the free-running root of their clock before the tree
+is built, so the tree reaches them among the registers of their region (run
+15-sixth-pass gives how closely their arrivals match), and scan stitching
+takes them into their domain's chains. An ECO then rewires
+only a spare flop's D and the loads of its output.
+
 The measured sizes at LANES = 4 are below, with the runs that gave them.
 
 .. list-table::
@@ -470,33 +528,41 @@ The measured sizes at LANES = 4 are below, with the runs that gave them.
      - run 04-synth-full
      - run 12-fourth-pass
      - run 14-fifth-pass
+     - run 15-sixth-pass
    * - synthesized cells
      - 96,829
      - 98,931
+     - 98,386
      - 98,386
    * - of them logic, without buffers and ties
      - 88,573
      - 90,570
      - 90,215
+     - 90,215
    * - flops
      - 17,874
      - 17,874
      - 17,875
+     - 17,875 and 112 spare
    * - synthesized standard-cell area
      - 12,922 um2
      - 13,175 um2
+     - 13,035 um2
      - 13,035 um2
    * - placed cells after routing
      - not laid out
      - 104,623
      - 104,282
+     - 106,102 (1,232 spare)
    * - placed standard-cell area
      - not laid out
      - 16,013 um2
      - 15,890 um2
+     - 16,089 um2
    * - die
      - not laid out
      - 46,299 um2
+     - 45,781 um2
      - 45,781 um2
 
 Run 04 also had 315 clock gates, and 11,236 um2 of SRAM in every run. In the

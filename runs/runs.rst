@@ -166,3 +166,12 @@ committed.
      - 0
      - 0 router markers; sign-off routing, DRC and LVS pass
      - 15,890
+   * - 15-sixth-pass
+     - 2ddbf87 (to the ECO stage), 9fde38e (hold stage on)
+     - spare cells, full route (zero router violations), ECO stage, hold stage (12 delay cells, 24 nets routed with the rest held), GDS, whole sign-off runs of srif and srif_vt
+     - +47.7 (extracted)
+     - 0
+     - +7.6 (extracted)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 16,089

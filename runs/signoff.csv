@@ -7,7 +7,7 @@ srif,bench_retri_cycles,36834
 srif,cell_area_um2,15889.6
 srif,core_area_um2,44855.5
 srif,die_area_um2,45780.7
-srif,excepted_endpoints,36640
+srif,excepted_endpoints,36864
 srif,exceptions,11
 srif,hold_slack_ns,0.002343
 srif,max_delays_ns,16.25
@@ -15,7 +15,7 @@ srif,period_ns,1.25
 srif,power_mw,61.6711
 srif,setup_slack_ns,0.049933
 srif,synth_cells,98386
-srif,timed_endpoints,92864
+srif,timed_endpoints,93200
 srif,wire_length_um,709079
 srif_vt,bench_busy_end_ns,262481
 srif_vt,bench_busy_start_ns,216438
@@ -25,7 +25,7 @@ srif_vt,bench_retri_cycles,36834
 srif_vt,cell_area_um2,15889.6
 srif_vt,core_area_um2,44855.5
 srif_vt,die_area_um2,45780.7
-srif_vt,excepted_endpoints,36640
+srif_vt,excepted_endpoints,36864
 srif_vt,exceptions,11
 srif_vt,hold_slack_ns,0.004152
 srif_vt,max_delays_ns,16.25
@@ -33,5 +33,5 @@ srif_vt,period_ns,1.25
 srif_vt,power_mw,61.058
 srif_vt,setup_slack_ns,0.008208
 srif_vt,synth_cells,98386
-srif_vt,timed_endpoints,92864
+srif_vt,timed_endpoints,93200
 srif_vt,wire_length_um,709079
