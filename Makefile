@@ -5,7 +5,7 @@ CONFIG := signoff/srif.toml
 .PHONY: help model-test cases cases-check unit xcheck check-bench early ci
 
 help:
-	@echo "model-test cases cases-check unit xcheck check-bench synth floorplan place ci-flow early ci vt-eco vt-signoff"
+	@echo "model-test cases cases-check unit xcheck check-bench eco-bench synth floorplan place ci-flow early ci levels signoff handoff"
 
 # MODEL AND CASES
 model-test:
@@ -32,10 +32,13 @@ check-bench:
 early: build/srif/global_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
 
-ci: model-test cases-check unit xcheck check-bench ci-flow early
+ci: model-test cases-check unit xcheck check-bench eco-bench ci-flow early
 
 include flow/flow.mk
 -include flow/back.mk
 -include flow/vt.mk
+-include flow/eco_src.mk
+-include flow/srif_eco.mk
+-include flow/release.mk
 include flow/picture.mk
 include flow/handoff.mk

@@ -143,3 +143,71 @@ are the pytest cases in ``model/``.
      - The core's read data register has no reset, and the minimum core
        reset is 32 cycles, which covers the request's return to zero.
      - ``test=reset_sweep``, register bridge unit test
+
+Spare cells and the interrupt mask
+----------------------------------
+
+After release 1.0 the plan for spare cells and the metal-only ECO that adds
+IRQ_MASK was reviewed in the same way, against the released interface
+specification. The ECO level's runs are named as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With MASK as IRQ bit 1, a release 1.0 driver that acknowledges with
+       0xFFFFFFFF masks the interrupt for good, and a read-modify-write that
+       sets MASK with done pending clears a completion that was never
+       handled.
+     - high
+     - MASK is bit 0 of its own register, IRQ_MASK at 0x05, which release
+       1.0 reads as 0 and ignores. Writes to IRQ are unchanged.
+     - ``test=eco/mask`` (IRQ written with all ones under MASK 0 and 1,
+       MASK set with done pending), ``test=eco/regs`` (IRQ writes as in
+       release 1.0)
+   * - E2
+     - done pending and not MASK formed by a gate in front of the
+       synchronizer glitches when both change on one ``clk`` edge (a clear
+       while masked, a core reset), and ``cfg_clk`` can sample the glitch as
+       an interrupt. The crossing check does not judge glitches.
+     - high
+     - The masked level is a ``clk`` flop loaded from the next states of
+       done pending and MASK, and only that flop feeds the synchronizer. The
+       crossing entry names it.
+     - ``test=eco/mask`` (clear while masked, core reset while masked,
+       interrupt count), ``test=mask_sweep``, crossings on ``srif_eco``
+   * - E3
+     - Spare flops with tied clocks cannot be stitched into scan, and a MASK
+       flop wired to the nearest clock net in the ECO may sit on a gated
+       branch (a write while idle is lost) or an unbalanced leaf (hold at FF
+       with only spares to repair it).
+     - high
+     - Only the D input of a spare flop is tied. Its clock hangs on the
+       free-running tree of its region before the tree is built, ``clk``
+       and ``cfg_clk`` groups at the north edge.
+     - tree report of the base, ``test=eco/mask`` (MASK written while the
+       core idles)
+   * - E4
+     - Spare flops outside the chains fail the scan check, and splicing them
+       in during the ECO unbalances the chains and needs hold buffers on new
+       scan paths.
+     - medium
+     - Spare flops are stitched into their domain's chains in the base. The
+       ECO rewires only D and the loads of Q.
+     - scan shift of ``srif`` and ``srif_eco``
+   * - E5
+     - MASK = 1 while a RETRI runs and only ``cfg_rst_n`` pulses: MASK
+       survives, the restarted host assumes 0, and ``irq_done`` never
+       rises, against the rule that an uncleared completion is raised again
+       after a configuration reset.
+     - medium
+     - Only the core reset clears MASK. The rule reads "unless MASK is 1",
+       and software rewrites IRQ_MASK after a configuration reset.
+     - ``test=eco/mask`` (each reset alone with MASK = 1 and a completion
+       pending, a configuration reset during a masked RETRI)

@@ -188,6 +188,12 @@ writes, and are acknowledged like any other.
      - ``clk``
      - 0
      - core cycles of the last completed command
+   * - 0x05
+     - IRQ_MASK
+     - RW
+     - ``clk``
+     - 0
+     - bit 0 MASK holds ``irq_done`` low (release 1.1)
    * - 0x40 + j, j = 0 to 62
      - MAP[j]
      - RW
@@ -246,6 +252,12 @@ STATUS fields:
 
 IRQ fields: bit 0 is done pending, bits 15:8 count completed commands modulo
 256. Writing 1 to bit 0 clears done pending.
+
+IRQ_MASK has one field, MASK in bit 0. Its other bits read 0 and ignore
+writes, and a write to IRQ never changes it. Only the core reset clears MASK.
+Release 1.1 (level ``srif_eco``) adds IRQ_MASK. Release 1.0 (levels ``srif``
+and ``srif_vt``) reads 0x05 as 0 and ignores writes to it, like any unlisted
+address.
 
 CYCLES is the duration of the last completed command in ``clk`` cycles. The
 count starts in the cycle after the core performs the command's CMD write and
@@ -407,12 +419,19 @@ cycle after the first. READ with n = 0 sends nothing and completes at once.
 Interrupt
 ---------
 
-``irq_done`` is done pending, synchronized into ``cfg_clk``. It rises at most
-4 ``cfg_clk`` cycles after a command completes, and falls at most 3
-``cfg_clk`` cycles after ``reg_ack`` of the write that clears it (in practice
-by the time ``reg_ack`` rises, because the core clears done pending before it
-answers). It stays
-high until that clear, however many commands complete in between.
+``irq_done`` is done pending and not MASK, synchronized into ``cfg_clk``.
+With MASK at 0 it rises at most 4 ``cfg_clk`` cycles after a command
+completes, and falls at most 3 ``cfg_clk`` cycles after ``reg_ack`` of the
+write that clears done pending (in practice by the time ``reg_ack`` rises,
+because the core clears done pending before it answers). It stays high until
+that clear, however many commands complete in between.
+
+While MASK is 1, ``irq_done`` stays low. Completions still set done pending,
+which IRQ bit 0 shows and a write of 1 to it clears as before. A write that
+changes MASK moves ``irq_done`` to the new level within the same 3
+``cfg_clk`` cycles after its ``reg_ack``: a write of 1 lowers it, and a write
+of 0 with done pending raises it. A clear of done pending while MASK is 1
+gives no pulse on ``irq_done``.
 
 When requests meet
 ------------------
@@ -436,6 +455,12 @@ When requests meet
    * - a completion in the core cycle in which a clear of done pending
        arrives
      - done pending stays set
+   * - a completion in the core cycle in which IRQ_MASK is written
+     - done pending is set and the written MASK applies to it:
+       ``irq_done`` does not rise with MASK written 1, and rises with MASK
+       written 0
+   * - a completion in an earlier core cycle than a write that sets MASK
+     - ``irq_done`` can rise, and then falls as stated under Interrupt
    * - a STATUS read while a command runs
      - returns the state in the core cycle in which the read is performed;
        m, n and result change only at completion
@@ -461,15 +486,15 @@ the unit's state undefined.
      - effect
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - aborts any command without a completion, clears done pending and the
-       completion count (``irq_done`` falls), sets n = 0, m = 0, valid = 1,
+     - aborts any command without a completion, clears done pending, MASK
+       and the completion count (``irq_done`` falls), sets n = 0, m = 0, valid = 1,
        the map to MAP[j] = j, result, refusal and CYCLES to 0, and zeroes all
        memories (256 cycles after the reset ends)
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - drops ``reg_ack`` and ``irq_done`` from the third ``cfg_clk`` edge
        after ``cfg_rst_n`` falls and ends the bridge's request; the core
-       domain and the command in progress are unaffected
+       domain, MASK included, and the command in progress are unaffected
    * - both
      - 32 ``clk`` and 8 ``cfg_clk`` cycles, in either order or together
      - as a core reset; ``irq_done`` stays low
@@ -500,8 +525,11 @@ In detail:
   core's acknowledge of the old one has fallen.
 - A configuration reset leaves done pending as it is, so a completion that
   the host has not cleared raises ``irq_done`` again at most 4 ``cfg_clk``
-  cycles after the reset ends. A clear that was in flight is performed or not,
-  as for any access.
+  cycles after the reset ends, unless MASK is 1. A clear that was in flight is
+  performed or not, as for any access.
+- A configuration reset leaves MASK as it is. Software that starts again
+  after one must write IRQ_MASK before it waits for ``irq_done``, because a
+  completion that arrives under MASK = 1 never raises it.
 - The first access after either reset ends may be raised in the first
   ``cfg_clk`` cycle after it; a core register access then waits for the
   zeroing.

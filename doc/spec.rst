@@ -15,6 +15,9 @@ document covers the data layout, the arithmetic, the microarchitecture, the
 clocks and resets, test, power and the floorplan. The Python model in
 ``model/`` implements every rule below and is the reference for the RTL.
 
+This is release 1.1, which adds the interrupt mask register IRQ_MASK (see
+Releases). Release 1.0 reads its address, 0x05, as 0 and ignores writes.
+
 Data and memories
 -----------------
 
@@ -331,10 +334,22 @@ bridge registers while the request is up (a qualified crossing). The core
 answers with its own acknowledge level and holds its read data register,
 which no reset clears, until the request falls. The done interrupt crosses
 back as a level: the core keeps the completion pending until the host's clear
-(a register write) has reached it, and ``irq_done`` is that level through a
-synchronizer. A reset of either domain therefore neither raises a false
-interrupt nor loses one. The interface specification states what each reset
-does to an access in flight.
+(a register write) has reached it, and ``irq_done`` is that level, masked,
+through a synchronizer. A reset of either domain therefore neither raises a
+false interrupt nor loses one. The interface specification states what each
+reset does to an access in flight.
+
+The masked level is a ``clk`` flop of its own in the sequencer
+(``done_unmasked``). Its input is the next state of done pending and not the
+next state of MASK, so it changes on the same edge as those two registers and
+no gate stands between it and the synchronizer. A gate after the two
+registers would glitch when both change on one edge (a clear while masked, or
+a core reset), and ``cfg_clk`` could take the glitch as an interrupt. MASK is
+a core register beside done pending, on the free-running ``clk``, so a write
+while the core idles is kept. Only the core reset clears it. A configuration
+reset leaves both as they are, so an uncleared completion raises ``irq_done``
+again after a configuration reset unless MASK is 1, and software rewrites
+IRQ_MASK after a configuration reset.
 
 The block is one flat level with no hardened partition, so the sign-off
 timing of ``srif`` is also its flat timing. No separate flat run is needed.
@@ -428,6 +443,33 @@ every stage. The Vt ECO runs on the first closed routed database. It swaps
 cells with slack to RVT until RVT is at least 35% of cells, with setup and
 hold still met and SLVT within its cap, and needs no new routing. TT leakage
 is reported before and after.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - levels
+     - register 0x05
+     - ``irq_done``
+   * - 1.0
+     - ``srif``, ``srif_vt``
+     - reads 0, writes ignored
+     - done pending
+   * - 1.1
+     - ``srif_eco``
+     - IRQ_MASK, bit 0 MASK
+     - done pending and not MASK
+
+Release 1.1 is built on the final database of ``srif_vt`` as a metal-only ECO
+on the spare cells that the base carries, so the change is kept to two flops
+and the few gates of the MASK decode, the read path and the masked level. The
+base levels keep the RTL and testbench that they were built from. The ECO
+level reads a copy of them with the patch in ``eco/`` applied
+(``make eco-src``). The model takes the release as a parameter, and the cases
+of release 1.1 are generated into ``tests/cases/eco/``.
 
 Size and lane count
 -------------------

@@ -197,6 +197,11 @@ mask [95:64], arg [63:32] and data [31:0].
      - Fail unless the rising edges of ``irq_done`` since power-up equal
        data. A completion raised again after a configuration reset counts
        as another edge.
+   * - 0x0D
+     - EXPECT_LEVEL
+     - Release 1.1 bench only. Wait until the third ``cfg_clk`` edge after
+       the last ``reg_ack``, then fail unless ``irq_done`` equals data[0]
+       there and at each of the next arg edges.
 
 A RECV with ready held high must cover the beats of one READ, since the
 command write between two READs leaves a gap.
@@ -335,6 +340,86 @@ after it, and the bench checks the outcome that the Resets section allows:
 
 ``+trace`` prints one line per iteration with the outcome class.
 
+Interrupt mask (release 1.1)
+----------------------------
+
+The ECO level ``srif_eco`` is judged against release 1.1, which adds
+IRQ_MASK. Its RTL and bench are the base's with ``eco/irq_mask.patch``
+applied in ``build/srif_eco/src`` (``make eco-src``), and its design
+description is ``eco/design.json``. The base levels keep the bench above.
+
+The patched bench keeps every check above and adds the following:
+
+- It records MASK as the host last wrote it. A write of IRQ_MASK in flight,
+  or one that a reset cut short, leaves MASK unknown until the next
+  acknowledged write of it or the next core reset, which clears it.
+- While MASK is known to be 1, ``irq_done`` must be low at every
+  ``cfg_clk`` edge from the third after ``reg_ack`` of the write that set it.
+  This also covers a clear of done pending and a core reset while masked.
+- The rise of ``irq_done`` after an IRQ read that showed done pending, and
+  its rise after a configuration reset, are checked only while MASK is known
+  to be 0.
+- The op EXPECT_LEVEL and the run ``mask_sweep`` below.
+
+The ECO level runs twelve entries, sign-off's limit. A release 1.0 case that
+writes 0x05 would set MASK under release 1.1, so ``regs`` is replaced by its
+release 1.1 case, in which 0x05 is no longer among the unmapped addresses.
+Sign-off names a run after its plusargs without the folder, so the two case
+runs in ``tests/cases/eco/`` show as ``test=regs`` and ``test=mask``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - content
+     - rules
+   * - ``+test=workload`` to ``+test=backpressure``, ``+test=reset_core``,
+       ``+test=reset_cfg``, both reset sweeps
+     - As for the base, on the release 1.1 RTL. None of them writes 0x05.
+     - As above.
+   * - ``+test=eco/regs``
+     - The base's register run, with 0x05 left out of the unmapped
+       addresses.
+     - Interface: Registers.
+   * - ``+test=eco/mask``
+     - IRQ_MASK written while the core idles with 0xFFFFFFFF, 0xFFFFFFFE, 1
+       and 0 and read back. A completion under MASK 1 (``irq_done`` stays
+       low, IRQ reads done pending), MASK cleared with done pending (it
+       rises), MASK set with done pending (it falls, the completion stays
+       pending), a clear while masked followed by MASK 0 (no edge), IRQ
+       written with all ones under MASK 0 and 1 (MASK unchanged). Each reset
+       alone with MASK 1 and a completion pending, and a configuration reset
+       during a masked RETRI whose factor is then read. The interrupt count
+       is checked after each step.
+     - Interface: Registers (IRQ_MASK), Interrupt, Resets.
+   * - ``+test=mask_sweep``
+     - A write of IRQ_MASK against the completion of a CLEAR, at every
+       ``clk`` cycle from 12 before to 24 after, setting and clearing MASK,
+       at four sampling phases (296 iterations).
+     - Interface: When requests meet.
+
+The mask sweep first measures two delays at the ports, from a CMD write of
+CLEAR to the rise of ``irq_done`` and from a write that clears MASK with done
+pending to that rise. Their difference places the completion against the
+write to within 4 ``clk`` cycles, since each delay ends on a ``cfg_clk``
+edge. Each iteration then raises the write at a chosen ``clk`` cycle by
+stretching one ``cfg_clk`` low phase beforehand. Two ``cfg_clk`` edges after
+the request, another low phase is stretched by 0 to 3 ``clk`` periods, the
+sampling phase, which stays the same across the offsets of one pass. After
+the completion the bench checks that IRQ shows done pending and the count
+one higher, and that IRQ_MASK reads the written value. Then:
+
+- Setting MASK: at most one rising edge of ``irq_done``, and ``irq_done``
+  low from the third edge after ``reg_ack``. There must be no edge where the
+  measured distance puts the write 8 or more cycles before the completion,
+  and one where it puts the write 20 or more cycles after it, which leaves
+  the 4 ``cfg_clk`` cycles in which ``irq_done`` must rise. For one sampling
+  phase the edges of ``cfg_clk`` stand in the same place against the write,
+  and a later write leaves the completion unmasked for longer, so once
+  ``irq_done`` has risen in a pass it must rise for every later write.
+- Clearing MASK: exactly one rising edge, and ``irq_done`` high at the end.
+
 Time bounds
 -----------
 
@@ -361,6 +446,15 @@ that never completes, a held access acknowledged without being performed, a
 completion count that survives a reset, an ID read held by the core reset, a
 command that never completes, and a scenario without END. Each run failed
 with the expected message. The stand-in is not kept.
+
+The release 1.1 checks were seen to fail on the patched RTL with one fault at
+a time in the new logic (see Mutants and coverage): ``irq_done`` high while
+MASK is 1, an EXPECT_LEVEL mismatch, a wrong interrupt count and a wrong
+IRQ_MASK read. The sweep's own checks failed on faults of their inputs: a
+MASK write that also clears done pending (IRQ read after the write), a
+completion under MASK 1 that an unmask does not raise (edge count and final
+level), a rise dropped from one later write (the order within a pass), and a
+distance measured 40 cycles short (no rise where the completion came first).
 
 Results
 -------
@@ -409,6 +503,53 @@ parallel, passed the same ten runs with 20.0 s in all.
 
 Eight more sweep seeds (3 to 10) also passed on an earlier revision of the
 RTL. They are not part of the sign-off runs.
+
+On release 1.1 sign-off's bench check (``make eco-bench``, four cores) passed
+all twelve runs in 49 s. The CPU seconds of the runs from their logs are
+below, 17.8 s in all. ``retri_cycles`` is 36,834, as on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+   * - ``test=workload``
+     - pass
+     - 3.6
+   * - ``test=commands``
+     - pass
+     - 0.7
+   * - ``test=reorder``
+     - pass
+     - 4.6
+   * - ``test=errors``
+     - pass
+     - 0.7
+   * - ``test=backpressure``
+     - pass
+     - 0.5
+   * - ``test=regs`` (``eco/regs``)
+     - pass
+     - 0.02
+   * - ``test=reset_core``
+     - pass
+     - 0.5
+   * - ``test=reset_cfg``
+     - pass
+     - 0.8
+   * - ``test=reset_sweep,seed=1``
+     - pass
+     - 2.5
+   * - ``test=reset_sweep,seed=2``
+     - pass
+     - 2.5
+   * - ``test=mask`` (``eco/mask``)
+     - pass, 9 interrupts
+     - 0.2
+   * - ``test=mask_sweep``
+     - pass, ``irq_done`` rose in 231 of 296 iterations
+     - 1.1
 
 Mutants and coverage
 --------------------
@@ -489,6 +630,52 @@ We found no stimulus at the ports for the other survivors:
      - ``p3_word`` changes only in the cycles in which ``p3_valid`` is high,
        so ``issue_word`` takes the same values.
 
+On release 1.1 the default draw gives the same figures: 26 of 30 caught over
+all modules and 19 of 20 in control logic, with the five survivors above. The
+runs reach 96.6% of the lines (1,384 of 1,432) and 96.5% of the branches (630
+of 653), and no line of the new logic is among those missed. No mutant of the
+draw falls in the new logic, so we ran fifteen faults of our own there, one
+at a time, through all twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - fault
+     - failing runs
+   * - the level ignores MASK, or takes it inverted
+     - ``eco/mask``, ``mask_sweep`` (inverted: all twelve)
+   * - the level takes done pending as it stood before the edge
+     - ``eco/mask`` (an edge at the core reset while masked)
+   * - the level goes to the synchronizer from done pending, unmasked
+     - ``eco/mask``, ``mask_sweep``
+   * - MASK without reset, stuck at 1 on a write, taken from bit 1, or never
+       written
+     - ``eco/mask``, and ``mask_sweep`` for the last three
+   * - MASK written by a read of 0x05, or by a write of 0x04
+     - ``eco/mask``, ``mask_sweep``, and ``eco/regs`` for 0x04
+   * - MASK written by a write of 0x45 (MAP[5])
+     - ``commands``, ``reorder``, ``reset_core``, both reset sweeps
+   * - MASK written by a write of IRQ too
+     - every run but ``mask_sweep``
+   * - 0x05 reads 0
+     - ``eco/mask``, ``mask_sweep``
+   * - done pending without reset
+     - ``reset_core``, both reset sweeps, ``eco/mask``
+   * - the level takes MASK as it stood before the edge
+     - none
+
+A second draw (``--seed 7``) also had no mutant in the new logic. It caught
+23 of 30 over all modules and 17 of 20 in control logic, with every survivor
+in logic that release 1.1 leaves unchanged. Those survivors were not followed
+up here.
+
+The last fault moves every effect of a MASK write one core cycle later. Its
+traces at the ports are those of the correct design with the write performed
+one cycle later, which the specification's access latency allows, so no test
+at the ports can tell them apart. The review of the RTL holds the level's
+input to the next state of MASK.
+
 Not checked
 -----------
 
@@ -517,3 +704,9 @@ Not checked
   state undefined.
 - The clocks keep their 4 to 1 ratio, so the ``clk`` to ``cfg_clk`` phase is
   fixed within a case run and within a sweep iteration.
+- The core cycle in which a write of IRQ_MASK takes effect, and so the case
+  of a completion in that very cycle, is not visible at the ports. The mask
+  sweep checks that every distance gives one of the two outcomes of the
+  Interface specification and that the outcomes are ordered.
+- On ``srif_eco`` the gate-level runs, the crossings and the scan shift were
+  not run with the bench above.

@@ -112,13 +112,14 @@ srif-routed-picture: $(SRIF_FINAL)/final.gds
 	$${PYTHON_EXE:-python3} flow/routed_picture.py $< runs/srif_routed.png
 
 # SIGN-OFF
-# make signoff builds everything from the sources to the GDS, then the leakage-recovery ECO on that database
+# make levels builds everything from the sources to the GDS, then the leakage-recovery ECO on that database
 # (flow/vt.mk), runs the sign-off command and the project's own measurements on both final databases, and fails
-# where any of them fails. Each part is its own target, so one failing part still lets the others run.
+# where any of them fails. Each part is its own target, so one failing part still lets the others run. make
+# signoff (flow/release.mk) runs these targets in the base tree.
 SRIF_OWN := own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck
-.PHONY: signoff signoff-run $(SRIF_OWN)
+.PHONY: levels signoff-run $(SRIF_OWN)
 
-signoff:
+levels:
 	$(MAKE) -k signoff-run $(SRIF_OWN) vt-signoff-run $(SRIF_VT_OWN)
 
 signoff-run: $(SRIF_FINAL)/final.gds final

@@ -28,6 +28,7 @@ RESET_CORE = 0x09
 RESET_CFG = 0x0A
 WAIT = 0x0B
 EXPECT_IRQ = 0x0C
+EXPECT_LEVEL = 0x0D
 
 FULL = 0xFFFFFFFF
 STATUS_BUSY = 0x00000001
@@ -47,6 +48,9 @@ ZEROING_CYCLES = 256
 RESET_MIN_CORE = 32
 RESET_MIN_CFG = 8
 
+# Core cycles after which a CLEAR written by the bench has completed: the zeroing, the access and some margin.
+CLEAR_WAIT = 600
+
 
 def float_bits(values):
     return [int(x) for x in np.asarray(values, dtype=np.float32).view(np.uint32)]
@@ -64,9 +68,9 @@ def reflection_cycles(count, rows, lanes):
 
 
 class Case:
-    def __init__(self, name, lanes, seed):
+    def __init__(self, name, lanes, seed, release="1.0"):
         self.name = name
-        self.model = sm.SrifModel(lanes)
+        self.model = sm.SrifModel(lanes, release)
         self.lanes = lanes
         self.rng = np.random.default_rng(seed)
         self.ops = []
@@ -95,6 +99,10 @@ class Case:
     def expect_irq(self):
         self.op(EXPECT_IRQ, data=self.edges)
 
+    def expect_level(self, edges=8):
+        """irq_done as the model has it, from the third cfg_clk edge after the last acknowledge and for `edges` more."""
+        self.op(EXPECT_LEVEL, arg=edges, data=int(self.model.irq_level))
+
     def measure(self):
         self.op(MEASURE, data=1)
 
@@ -103,7 +111,10 @@ class Case:
     def write(self, address, data, beats=None):
         self.op(WRITE, address=address, data=data)
         self.cycles += ACCESS_CYCLES
+        raised = self.model.irq_level
         refusal = self.model.write_register(address, data, beats)
+        if self.model.irq_level and not raised:
+            self.edges += 1
         if address == sm.CMD and refusal == 0:
             self.command_cycles = self.estimate(data)
         return refusal
@@ -132,17 +143,18 @@ class Case:
     # COMPLETION AND INTERRUPT
 
     def finish(self):
-        """The running command completes; irq_done rises unless it was already high."""
-        if not self.model.pending:
-            self.edges += 1
+        """The running command completes; irq_done rises unless it was already high or MASK is 1."""
+        raised = self.model.irq_level
         self.model.complete()
+        if self.model.irq_level and not raised:
+            self.edges += 1
         self.cycles += self.command_cycles
         self.command_cycles = 0
 
     def wait_done(self):
         if self.model.busy:
             self.finish()
-        assert self.model.pending, "WAIT_DONE with no completion pending"
+        assert self.model.irq_level, "WAIT_DONE with no interrupt raised"
         self.op(WAIT_DONE)
         self.model.write_register(sm.IRQ, 1)
         self.cycles += 3 * ACCESS_CYCLES
@@ -156,7 +168,7 @@ class Case:
     def reset_cfg(self, length=RESET_MIN_CFG):
         self.op(RESET_CFG, arg=length)
         self.model.reset_cfg()
-        if self.model.pending:
+        if self.model.irq_level:
             self.edges += 1
         self.cycles += 4 * length
 
@@ -594,8 +606,10 @@ def regs(case):
     for address in (sm.ID, sm.IRQ, sm.CYCLES, sm.CMD):
         case.check(address)
 
-    # unmapped addresses and read-only registers
+    # unmapped addresses and read-only registers; 0x05 is IRQ_MASK from release 1.1
     for address in (0x05, 0x10, 0x3F, 0x7F, 0x80, 0xC0, 0xFF):
+        if address == sm.IRQ_MASK and model.has_mask:
+            continue
         case.write(address, FULL)
         case.check(address)
     for address in (sm.ID, sm.STATUS, sm.CYCLES, sm.CMD):
@@ -793,6 +807,112 @@ def cfg_reset(case):
     assert model.count == 4
 
 
+def mask(case):
+    model = case.model
+
+    # written while the core idles, only bit 0 kept
+    case.check(sm.IRQ_MASK)
+    case.wait(2000)
+    for value in (FULL, 0xFFFFFFFE, 0x00000001, 0x00000000):
+        case.write(sm.IRQ_MASK, value)
+        case.check(sm.IRQ_MASK)
+    case.expect_level()
+
+    # masked completion
+    case.write(sm.IRQ_MASK, 1)
+    assert case.command(sm.clear(8)) == 0
+    case.wait(CLEAR_WAIT)
+    case.finish()
+    case.expect_level()
+    case.interrupt()
+    case.status()
+    case.expect_irq()
+
+    # unmasked with done pending
+    case.write(sm.IRQ_MASK, 0)
+    case.expect_level()
+    case.expect_irq()
+    case.wait_done()
+
+    # masked with done pending: irq_done falls, the completion stays pending
+    assert case.command(sm.clear(9)) == 0
+    case.wait(CLEAR_WAIT)
+    case.finish()
+    case.expect_level()
+    case.write(sm.IRQ_MASK, 1)
+    case.expect_level()
+    case.interrupt()
+
+    # cleared while masked, then unmasked: no edge
+    case.write(sm.IRQ, 1)
+    case.expect_level()
+    case.interrupt()
+    case.write(sm.IRQ_MASK, 0)
+    case.expect_level(16)
+    case.expect_irq()
+
+    # IRQ written with all ones leaves MASK as it is
+    assert case.command(sm.clear(10)) == 0
+    case.wait(CLEAR_WAIT)
+    case.finish()
+    case.write(sm.IRQ, FULL)
+    case.expect_level()
+    case.check(sm.IRQ_MASK)
+    case.interrupt()
+    case.clear(11)
+    case.write(sm.IRQ_MASK, 1)
+    case.write(sm.IRQ, FULL)
+    case.check(sm.IRQ_MASK)
+    case.expect_irq()
+
+    # core reset alone with MASK 1 and a completion pending: both cleared
+    assert case.command(sm.clear(12)) == 0
+    case.wait(CLEAR_WAIT)
+    case.finish()
+    case.interrupt()
+    case.reset_core()
+    case.check(sm.IRQ_MASK)
+    case.interrupt()
+    case.expect_level()
+    case.expect_irq()
+    case.clear(13)
+    case.expect_irq()
+
+    # configuration reset alone with MASK 1 and a completion pending: no edge until MASK is written 0
+    case.write(sm.IRQ_MASK, 1)
+    assert case.command(sm.clear(14)) == 0
+    case.wait(CLEAR_WAIT)
+    case.finish()
+    case.reset_cfg()
+    case.expect_level(16)
+    case.expect_irq()
+    case.check(sm.IRQ_MASK)
+    case.interrupt()
+    case.write(sm.IRQ_MASK, 0)
+    case.expect_level()
+    case.expect_irq()
+    case.wait_done()
+
+    # configuration reset while a masked RETRI runs
+    case.append(case.rows(16, 14))
+    case.write(sm.IRQ_MASK, 1)
+    assert case.command(sm.retri()) == 0
+    case.wait(200)
+    case.reset_cfg()
+    case.wait(3 * reflection_cycles(model.n, 16, case.lanes))
+    case.finish()
+    case.expect_level()
+    case.expect_irq()
+    case.status()
+    case.check(sm.IRQ_MASK)
+    case.write(sm.IRQ_MASK, 0)
+    case.expect_level()
+    case.wait_done()
+    case.read_factor()
+    case.interrupt()
+    case.expect_irq()
+
+
 RUNS = [
     ("workload", workload, 101),
     ("commands", commands, 102),
@@ -804,6 +924,13 @@ RUNS = [
     ("reset_cfg", cfg_reset, 108),
 ]
 
+# Release 1.1 runs, written to the eco folder of the cases. The regs run there has IRQ_MASK at 0x05.
+ECO_RUNS = [
+    ("regs", regs, 106),
+    ("mask", mask, 109),
+]
+ECO_FOLDER = "eco"
+
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
@@ -812,18 +939,20 @@ def main(argv):
     parser.add_argument("--only", nargs="*", help="run names to write")
     arguments = parser.parse_args(argv)
 
-    os.makedirs(arguments.out, exist_ok=True)
     total = 0
     print("%-13s %6s %6s %6s %10s" % ("run", "ops", "rin", "fout", "cycles"))
-    for name, build, seed in RUNS:
-        if arguments.only and name not in arguments.only:
-            continue
-        case = Case(name, arguments.lanes, seed)
-        build(case)
-        case.finish_run()
-        case.write_files(arguments.out)
-        total += case.cycles
-        print("%-13s %6d %6d %6d %10d" % (name, len(case.ops), len(case.rin), len(case.fout), case.cycles))
+    for runs, folder, release in ((RUNS, arguments.out, "1.0"), (ECO_RUNS, os.path.join(arguments.out, ECO_FOLDER), "1.1")):
+        os.makedirs(folder, exist_ok=True)
+        for name, build, seed in runs:
+            if arguments.only and name not in arguments.only:
+                continue
+            case = Case(name, arguments.lanes, seed, release)
+            build(case)
+            case.finish_run()
+            case.write_files(folder)
+            total += case.cycles
+            label = name if release == "1.0" else "%s/%s" % (ECO_FOLDER, name)
+            print("%-13s %6d %6d %6d %10d" % (label, len(case.ops), len(case.rin), len(case.fout), case.cycles))
     print("%-13s %6s %6s %6s %10d" % ("total", "", "", "", total))
     return 0
 

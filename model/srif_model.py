@@ -8,9 +8,13 @@ CMD = 0x01
 STATUS = 0x02
 IRQ = 0x03
 CYCLES = 0x04
+IRQ_MASK = 0x05
 MAP = 0x40
 MAP_ENTRIES = 63
 ID_VALUE = 0x53524946
+
+# Release 1.0 (levels srif and srif_vt) has no IRQ_MASK; 1.1 adds it.
+RELEASES = ("1.0", "1.1")
 
 # OPCODES
 CLEAR = 1
@@ -173,9 +177,12 @@ def zero_matrix():
 
 
 class SrifModel:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("release %s is not one of %s" % (release, ", ".join(RELEASES)))
         self.reflector = Reflector(lanes)
         self.lanes = lanes
+        self.release = release
         self.reset_core()
 
     # RESETS
@@ -190,19 +197,29 @@ class SrifModel:
         self.result = OK
         self.refusal = 0
         self.pending = False
+        self.mask = False
         self.count = 0
         self.cycles = 0
         self.running = None
         self.output = []
 
     def reset_cfg(self):
-        """The core domain, and so the model, is unaffected."""
+        """The core domain, and so the model, is unaffected. MASK stays as it is."""
 
     # REGISTER PORT
 
     @property
     def busy(self):
         return self.running is not None
+
+    @property
+    def has_mask(self):
+        return self.release != "1.0"
+
+    @property
+    def irq_level(self):
+        """What irq_done shows once the crossing has settled."""
+        return self.pending and not self.mask
 
     def status(self):
         return status_word(self.busy, self.valid, self.result, self.refusal, self.m, self.n)
@@ -217,6 +234,8 @@ class SrifModel:
             return int(self.pending) | self.count << 8
         if address == CYCLES:
             return self.cycles
+        if address == IRQ_MASK and self.has_mask:
+            return int(self.mask)
         if MAP <= address < MAP + MAP_ENTRIES:
             return self.map[address - MAP]
         return 0
@@ -232,6 +251,9 @@ class SrifModel:
         if address == IRQ:
             if data & 1:
                 self.pending = False
+            return 0
+        if address == IRQ_MASK and self.has_mask:
+            self.mask = bool(data & 1)
             return 0
         if MAP <= address < MAP + MAP_ENTRIES:
             if self.running is not None and self.running[0] == REORDER:

@@ -297,6 +297,79 @@ def test_interrupt_pending_and_count():
             assert unit.read_register(sm.IRQ) & 1 == 0
 
 
+# INTERRUPT MASK
+
+def test_mask_register_of_release_1_1():
+    unit = sm.SrifModel(4, "1.1")
+    assert unit.read_register(sm.IRQ_MASK) == 0
+    for value, kept in ((0xFFFFFFFF, 1), (0xFFFFFFFE, 0), (0x00000001, 1), (0x00000000, 0)):
+        assert unit.write_register(sm.IRQ_MASK, value) == 0
+        assert unit.read_register(sm.IRQ_MASK) == kept
+
+
+def test_release_1_0_has_no_mask():
+    unit = sm.SrifModel(4, "1.0")
+    unit.write_register(sm.IRQ_MASK, 1)
+    assert unit.read_register(sm.IRQ_MASK) == 0
+    unit.run(sm.clear(3))
+    assert unit.irq_level
+    with pytest.raises(ValueError):
+        sm.SrifModel(4, "1.2")
+
+
+def test_masked_completion_stays_pending():
+    unit = sm.SrifModel(4, "1.1")
+    unit.write_register(sm.IRQ_MASK, 1)
+    unit.run(sm.clear(3))
+    assert unit.read_register(sm.IRQ) == 0x101
+    assert not unit.irq_level
+    unit.write_register(sm.IRQ_MASK, 0)
+    assert unit.irq_level
+    unit.write_register(sm.IRQ_MASK, 1)
+    assert not unit.irq_level and unit.pending
+
+
+def test_clear_while_masked_and_irq_written_with_all_ones():
+    unit = sm.SrifModel(4, "1.1")
+    unit.write_register(sm.IRQ_MASK, 1)
+    unit.run(sm.clear(3))
+    unit.write_register(sm.IRQ, 0xFFFFFFFF)
+    assert unit.read_register(sm.IRQ) == 0x100
+    assert unit.read_register(sm.IRQ_MASK) == 1
+    unit.write_register(sm.IRQ_MASK, 0)
+    assert not unit.irq_level
+    unit.write_register(sm.IRQ, 0xFFFFFFFF)
+    assert unit.read_register(sm.IRQ_MASK) == 0
+
+
+def test_mask_cleared_by_core_reset_only():
+    unit = sm.SrifModel(4, "1.1")
+    unit.write_register(sm.IRQ_MASK, 1)
+    unit.run(sm.clear(3))
+    unit.reset_cfg()
+    assert unit.read_register(sm.IRQ_MASK) == 1 and unit.pending and not unit.irq_level
+    unit.reset_core()
+    assert unit.read_register(sm.IRQ_MASK) == 0 and not unit.pending
+    unit.run(sm.clear(3))
+    assert unit.irq_level
+
+
+def test_completion_and_mask_write_in_either_order():
+    levels = set()
+    for mask in (0, 1):
+        for complete_first in (False, True):
+            unit = sm.SrifModel(4, "1.1")
+            unit.write_register(sm.IRQ_MASK, 1 - mask)
+            assert unit.write_register(sm.CMD, sm.clear(2)) == 0
+            if complete_first:
+                unit.complete()
+            unit.write_register(sm.IRQ_MASK, mask)
+            if not complete_first:
+                unit.complete()
+            levels.add((mask, unit.pending, unit.irq_level))
+    assert levels == {(0, True, True), (1, True, False)}
+
+
 def test_refusals():
     rng = np.random.default_rng(RNG_SEED + 7)
     unit = unit_with_rows(4, 8, random_rows(rng, 10, 8))
@@ -458,13 +531,14 @@ def test_core_reset_aborts_without_completion():
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
-def test_cases_are_current_and_well_formed(tmp_path):
+@pytest.mark.parametrize("runs, folder", [(gen_cases.RUNS, ""), (gen_cases.ECO_RUNS, gen_cases.ECO_FOLDER)])
+def test_cases_are_current_and_well_formed(tmp_path, runs, folder):
     assert gen_cases.main(["--out", str(tmp_path)]) == 0
-    for name, _, _ in gen_cases.RUNS:
+    for name, _, _ in runs:
         files = {}
         for suffix in ("ops", "rin", "fout"):
-            fresh = (tmp_path / ("%s.%s.hex" % (name, suffix))).read_text()
-            with open(os.path.join(CASES, "%s.%s.hex" % (name, suffix))) as committed:
+            fresh = (tmp_path / folder / ("%s.%s.hex" % (name, suffix))).read_text()
+            with open(os.path.join(CASES, folder, "%s.%s.hex" % (name, suffix))) as committed:
                 assert committed.read() == fresh, "%s.%s.hex differs from the generator's output" % (name, suffix)
             lines = fresh.splitlines()
             assert lines[0] == gen_cases.HEADER
@@ -476,4 +550,4 @@ def test_cases_are_current_and_well_formed(tmp_path):
         received = sum(op >> 96 & 0xFFFF for op in ops if op >> 120 == gen_cases.RECV)
         assert sent == len(files["rin"]) <= gen_cases.RIN_MAX
         assert received == len(files["fout"]) <= gen_cases.FOUT_MAX
-        assert all(op >> 120 <= gen_cases.EXPECT_IRQ for op in ops)
+        assert all(op >> 120 <= (gen_cases.EXPECT_LEVEL if folder else gen_cases.EXPECT_IRQ) for op in ops)

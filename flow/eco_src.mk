@@ -1,0 +1,36 @@
+# Release 1.1 sources for the interrupt-mask ECO. The base's rtl/ and tb/ stay as they are; the ECO level
+# reads a copy of them under build/srif_eco/src with eco/irq_mask.patch applied.
+SRIF_ECO_SRC := build/srif_eco/src
+SRIF_ECO_PATCH := eco/irq_mask.patch
+SRIF_ECO_INPUTS = $(sort $(shell find rtl tb -type f)) $(SRIF_ECO_PATCH)
+
+.PHONY: eco-src eco-bench srif-eco-force
+srif-eco-force:
+
+eco-src: $(SRIF_ECO_SRC)/patched.sha
+
+# CONTENT STAMP
+$(SRIF_ECO_SRC)/inputs.sha: srif-eco-force
+	@mkdir -p $(SRIF_ECO_SRC)
+	@sha256sum $(SRIF_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PATCHED COPY
+# The patch goes onto a fresh copy, which replaces the old one only once every hunk has applied.
+$(SRIF_ECO_SRC)/patched.sha: $(SRIF_ECO_SRC)/inputs.sha
+	@rm -rf $(SRIF_ECO_SRC)/next
+	@mkdir -p $(SRIF_ECO_SRC)/next
+	@cp -r rtl tb $(SRIF_ECO_SRC)/next/
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- -d $(SRIF_ECO_SRC)/next < $(SRIF_ECO_PATCH)
+	@rm -rf $(SRIF_ECO_SRC)/rtl $(SRIF_ECO_SRC)/tb
+	@mv $(SRIF_ECO_SRC)/next/rtl $(SRIF_ECO_SRC)/next/tb $(SRIF_ECO_SRC)/
+	@rmdir $(SRIF_ECO_SRC)/next
+	@cp $< $@
+
+# BENCH, COVERAGE AND MUTANTS
+# Four cores, since the layout runs share the machine.
+SRIF_ECO_CORES ?= 4
+
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/srif_eco.toml -j $(SRIF_ECO_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_bench

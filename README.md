@@ -8,96 +8,125 @@ column-serial Householder reflections on four FP32 multiply-add lanes, with a
 cross-lane reduction and a scalar unit for the norm, square root and scale.
 Arithmetic is IEEE binary32 with one rounding and is bit-exact against the
 Python model. The block is `srif`, built in ASAP7 for 800 MHz at SS, 0.63 V,
-100 C, with eight fakeram_256x128 SRAMs. Its leakage-recovery ECO, `srif_vt`,
-swaps cells to RVT on the routed database and is what chip integration
-receives (doc/integration.rst).
+100 C, with eight fakeram_256x128 SRAMs and 56 clusters of spare cells. Its
+leakage-recovery ECO, `srif_vt`, swaps cells to RVT on the routed database.
+Release 1.1 adds an interrupt mask register (IRQ_MASK) as a metal-only ECO on
+the spare cells of `srif_vt`, the level `srif_eco`.
 
-![Standard cells of the routed block by unit, the eight SRAMs and the pin sides](runs/srif_floorplan.png)
+![Standard cells of the routed block by unit, the spare-cell clusters, the eight SRAMs and the pin sides](runs/srif_floorplan.png)
 
-Standard cells by unit, SRAMs and pin sides of the final block of `srif_vt`
-(runs/14-fifth-pass), drawn by `flow/floorplan_picture.py` (`make
-srif-floorplan-picture`) from the final DEF. The routed layout is in
-runs/srif_routed.png.
+Standard cells by unit, spare-cell clusters, SRAMs and pin sides of the final
+block of `srif_vt` (runs/15-sixth-pass), drawn by `flow/floorplan_picture.py`
+(`make srif-floorplan-picture`) from the final DEF. runs/srif_routed.png shows
+the routed wires of the whole block beside one lane's SRAM pins.
 
 ## Status
 
-Both levels are signed off. `srif`, the routed block of the fifth pass
-(runs/14-fifth-pass), gives SIGNOFF PASS from `signoff run
-signoff/srif.toml`, and `srif_vt`, its leakage-recovery ECO, gives
-SIGNOFF PASS from `signoff run signoff/srif_vt.toml`, each with an empty
-pending list. Every project script passes on both final databases, and the
-hand-off views are built and checked.
+The base of release 1.1 is closed; its ECO level is not built yet.
 
-- Closed: specification and interface specification, bit-exact model, RTL of
-  every unit, self-checking bench (10 runs), coverage and mutants, constraints
-  for `func` and `shift`, floorplan and power grid, scan (16 chains), clock
-  tree, global and detailed route with no violations, the ECO stage (port
-  window and hold by Vt swaps), GDS, the leakage-recovery ECO to RVT 96.8%,
-  hand-off views with their check, integration notes.
-- Open: the hold-buffer ECO on the routed block. Three attempts failed (the
-  last, runs/14-fifth-pass, left 1,976 router markers that a second pass did
-  not reduce), so the ECO stage mends hold by Vt swaps alone; a miss that
-  needs a buffer needs a new pass from the route stage.
-- Not run: DRC on draws other than sign-off's default 96 of 480 windows;
-  `make signoff` as one command (its parts ran as their own targets, the two
-  levels side by side); a clean checkout's full rebuild after the last
-  commit, whose changes touch no stage input.
+- `srif` and `srif_vt` of the sixth pass (runs/15-sixth-pass) carry the spare
+  cells and keep at least 6 ps of hold at every corner in both modes. Their
+  sign-off runs passed every check but the record, whose only miss was the
+  count of excepted endpoints that the spare flops' scan inputs raised; that
+  figure was recorded anew (`--only sdc,constrained,exceptions --record`).
+  Sign-off runs of both levels with the renewed record are under Release 1.1
+  below.
+- Every project script passes on both final databases except the clock
+  report, which compares each spare flop's clock arrival with the registers
+  around it: up to 45.6 ps outside its region's arrivals at FF, against the
+  report's bar of 10 ps (28 findings).
+- The interrupt mask is specified (interface specification), modelled, and
+  written as a patch of the RTL and testbench in `eco/`, which `make eco-src`
+  applies to a copy. Its bench, coverage and mutants pass in sign-off on the
+  patched copy (`make eco-bench`). The flow of the ECO level
+  (`flow/srif_eco.mk`, `flow/patch_synth.mk`) synthesizes the new RTL, maps
+  the changed cones onto spares, mends hold from spares, routes only the
+  changed nets with every other wire held and proves the patched netlist
+  against the new one. It has not yet produced a signed-off `srif_eco`.
+- Open: `srif_eco` and its sign-off, `frozen` with the base layers kept,
+  views from it, and release 1.1 built by one `make signoff`; the spare flops'
+  clock balance (above); DRC on draws other than sign-off's default 96 of 480
+  windows; a second mutant draw of the patched RTL (`--seed 7`) catches 23 of
+  30, below the bar of 26, with every survivor in logic that the ECO leaves
+  unchanged; a mutant that makes the masked level use MASK as it stood before
+  the clock edge survives every test, because at the ports it looks like a
+  write that lands one cycle later.
 - The block is about twice the 50,000 placed cells of the first plan; the
   specification's size section gives the reasons and is now the plan.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit c48a785, the RTL of every
-layout run. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+layout run. The interrupt mask is the one change after freeze, kept as a
+patch in `eco/` so that the base rebuilds from the frozen RTL.
+
+## Release 1.1
+
+Release 1.1 is the base of the sixth pass and the ECO level on it. The base
+levels are built and judged from the base commit, the last before the RTL
+change (`SRIF_BASE_COMMIT` in `flow/release.mk`), exported into
+`build/base`, and the ECO level starts from that tree's `srif_vt`. Only the
+base is built so far:
+
+- The sixth pass ran in one build folder from global placement, whose
+  synthesis and floorplan stages had unchanged inputs, with stage targets
+  (`make cts`, `make route`, `make final gds`, then the sign-off targets of
+  both levels side by side). The stages up to the ECO stage come from commit
+  2ddbf87 and the hold stage on from commit 9fde38e. It was not built by one
+  `make signoff`.
+- `signoff run signoff/srif.toml`: 28 checks passed, record failed on the
+  excepted endpoints alone (renewed).
+- `signoff run signoff/srif_vt.toml`: 29 checks passed, record failed on the
+  excepted endpoints alone (renewed).
 
 ## Release 1.0
 
-Release 1.0 is built from commit 86f1b58; the commits after it add only run
-records and documents. The build folder started empty, and the
-fifth pass ran the flow from synthesis to both final databases there (`make
-cts`, `make route`, `make final gds`, then `make vt-eco vt-route-timing
-vt-gds`); the stamps of every stage equal the content of that commit's
-inputs. On that build:
-
-- `signoff run signoff/srif.toml --release`: SIGNOFF PASS, 29 checks passed, none open.
-- `signoff run signoff/srif_vt.toml --release`: SIGNOFF PASS, 30 checks passed (the record check among them), none open.
-- `make handoff`: views built from the `srif_vt` database, `check_views: PASS`.
-
-Every figure of the targets table below comes from this build.
+Release 1.0 is built from commit 86f1b58 (runs/14-fifth-pass): `srif` gave
+SIGNOFF PASS with `--release` (29 checks) and `srif_vt` SIGNOFF PASS with
+`--release` (30 checks), `make handoff` built its views and `check_views`
+passed. A clean checkout of commit e609ef6, built by one `make signoff` into an
+empty build folder, gave the same verdicts and figures. Release 1.0 has no
+spare cells and no IRQ_MASK.
 
 ## Targets and results
 
-The figures of both levels come from one build folder, started empty and run
-stage by stage on the fifth pass (runs/14-fifth-pass); every stage's inputs
-equal those of commit 86f1b58. `srif` figures are from its release run
-(equal to its first run's, which the record check compares), `srif_vt`
-figures from its own sign-off run. Figures marked (est.) rest on the SRAM's
+The figures come from the sign-off runs of the sixth pass (runs/15-sixth-pass)
+on the databases that the stages of commits 2ddbf87 and 9fde38e built, and
+from the project's scripts on them. Figures marked (est.) rest on the SRAM's
 typical-only timing and power view and are estimates: setup and hold on paths
 that touch an SRAM, the SRAMs' share of power, and their share of the IR drop.
+`srif_eco` is not built yet.
 
 | target | specification | `srif` | `srif_vt` |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.25 ns, 40 ps uncertainty | +49.9 ps, TNS 0; +228.4 at TT, +324.2 at FF | +8.2 ps, TNS 0; +223.4 at TT, +321.2 at FF |
-| setup in `shift` (10 ns) | met at every corner | +2,728.8 ps at SS, +3,588.7 at TT, +4,063.1 at FF | +2,738.0 ps at SS, +3,604.7 at TT, +4,084.7 at FF |
-| hold, both modes | met at every corner | +7.5 ps at SS, +6.3 at TT, +2.3 at FF (est. at the SRAM inputs) | +36.0 ps at SS, +24.0 at TT, +4.2 at FF (est. at the SRAM inputs) |
-| registers at ports near the mean clock arrival | within 62.5 ps (5% of the period) | met (sign-off clocks check); flow reading -52.3 to +43.8 ps at SS | met |
-| clock-pin slew | at most 60 ps at TT | 29.3 ps | 29.2 ps |
+| core clock, setup at SS in `func` | 1.25 ns, 40 ps uncertainty | +47.7 ps, TNS 0; +226.2 at TT, +325.7 at FF | +8.0 ps, TNS 0; +223.4 at TT, +322.1 at FF |
+| setup in `shift` (10 ns) | met at every corner | +2,748.9 ps at SS, +3,594.3 at TT, +4,058.0 at FF | +2,758.3 ps at SS, +3,610.4 at TT, +4,079.8 at FF |
+| hold, both modes | met at every corner, 6 ps kept for flat chip timing | +16.2 ps at SS, +15.5 at TT, +7.6 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF (est. at the SRAM inputs) |
+| registers at ports near the mean clock arrival | within 62.5 ps (5% of the period) | 55.9 to 56.9 ps at the three corners | met (clocks check) |
+| clock-pin slew | at most 60 ps at TT | 28.4 ps | 28.2 ps |
 | port budgets, derates, crossings | limits file | sdc, constrained, exceptions, crossings pass in both modes | same |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC (96 of 480 windows) and LVS pass | same, and frozen passes (28,448 cells swapped; none added, moved or removed; no wire changed) |
-| RTL against the final netlist | equal | rtl passes (21 of 55,110 points rest on random runs) | rtl passes |
-| static IR drop | 2% a rail | 1.85% (13.0 mV, est. SRAM share) | 1.85% (12.9 mV, est. SRAM share) |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC (96 of 480 windows) and LVS pass | same, and frozen passes (29,653 cells swapped; none added, moved or removed; no wire changed) |
+| RTL against the final netlist | equal | rtl and equiv pass | rtl and equiv pass |
+| static IR drop | 2% a rail | 1.53% (VSS, 10.7 mV, est. SRAM share) | 1.53% (VSS, 10.7 mV, est. SRAM share) |
 | RETRI, 63 states, 32 rows | at most 48,000 cycles | 36,834 cycles | same RTL |
 | die area | at most 46,500 um2 | 45,781 um2 (191.8 x 238.7 um) | same |
 | starting utilization | 54% | 54.11% (core 189.6 x 236.5 um), aspect 1.247 | same |
-| placed cells | about 105,000 (specification, size section) | 104,282 (98,386 synthesized), 15,890 um2 | same cells |
-| SLVT share | at most 25% of cells | 6.0% | 0.4% |
-| RVT share after the leakage ECO | at least 35% of cells | 69.5% | 96.8% (LVT 2.8%, the clock tree) |
-| standard-cell leakage at TT, workload's busy window | | 154.2 uW (SRAMs 1,030 uW, est.) | 43.6 uW (-71.7%) |
-| flops behind clock gates | at least 90% | 98.5% (17,610 of 17,875) | 98.5% |
-| idle over full-load cell power, TT | at most 14% | 5.8% (1.39 of 23.8 mW) | 5.3% (1.23 of 23.2 mW) |
-| power, workload at TT | | 61.7 mW (SRAMs 40.6 mW, est.), 1.19 mW leakage | 61.1 mW, 1.07 mW leakage |
-| scan chains | 16, one domain each | 15 x 1,186 or 1,187 `clk` flops, 1 x 71 `cfg_clk`; shift passes on the final netlist | passes |
+| placed cells | about 105,000 (specification, size section) | 106,102 with 1,232 spare (98,386 synthesized), 16,089 um2 | same cells |
+| spare cells | about 1% of the cell area | 1,232 cells, 144.5 um2 (0.9%), 56 clusters, 112 flops | same, gates RVT |
+| SLVT share | at most 25% of cells | 5.9% | 0.4% |
+| RVT share after the leakage ECO | at least 35% of cells | 68.9% | 96.8% (LVT 2.8%, the clock tree) |
+| standard-cell leakage at TT, workload's busy window | | 155.4 uW (SRAMs 1,030 uW, est.) | 43.6 uW (-71.9%) |
+| flops behind clock gates | at least 90% | 97.9% (the spare flops are free-running) | 97.9% |
+| idle over full-load cell power, TT | at most 14% | 7.7% (1.86 of 24.3 mW) | 7.2% (1.70 of 23.6 mW) |
+| power, workload at TT | | 62.1 mW (SRAMs 40.6 mW, est.), 1.19 mW leakage | 61.5 mW, 1.07 mW leakage |
+| scan chains | 16, one domain each | 15 x 1,193 or 1,194 `clk` flops, 1 x 79 `cfg_clk`; shift passes on the final netlist | passes |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | same RTL and bench |
 | coverage | 90% of lines and branches | 96.6% lines, 96.5% branches | same |
+
+The block keeps 6 ps of hold at every corner, because hold inside a block
+read 4 to 6 ps worse in flat chip timing than in the block alone on other
+ASAP7 designs of this size. The route stage repairs hold to 12 ps on global
+route wires, and the ECO stage by Vt swaps and the hold stage by delay cells
+to 7.5 ps on extracted wires, since sign-off read the last misses up to
+1.2 ps worse than the flow.
 
 ## Layout of the repository
 
@@ -107,10 +136,11 @@ that touch an SRAM, the SRAMs' share of power, and their share of the IR drop.
 | `model/` | bit-exact Python model, its tests, and the generator of the bench cases |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reset check, scan shift bench, simulation models |
-| `tests/cases/` | bench cases written by `model/gen_cases.py` |
+| `tests/cases/` | bench cases written by `model/gen_cases.py`, those of release 1.1 in `tests/cases/eco/` |
 | `tests/unit/` | unit benches of the arithmetic units and the register bridge |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the stages of the flow, from the floorplan to the GDS |
+| `flow/` | synthesis settings and the stages of the flow, from the floorplan to the GDS, the leakage ECO, the metal-only ECO and the release build |
+| `eco/` | the RTL and testbench change of release 1.1 as a patch, and the ECO level's design file |
 | `scripts/` | the project's own checks and measurements |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records, layout pictures |
@@ -131,9 +161,10 @@ make ci
 
 This runs the model tests, checks that the committed cases equal the
 generator's output, the unit benches, the four-state reset run, `signoff run
-signoff/srif.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with the floorplan and Vt checks, and `signoff run
---early` on the placed database.
+signoff/srif.toml --only lock,design,bench,coverage,mutants` on the base RTL
+and the same on `signoff/srif_eco.toml` with the patched RTL of release 1.1
+(`make eco-bench`), the flow through global placement with the floorplan and
+Vt checks, and `signoff run --early` on the placed database.
 
 ## Sign-off
 
@@ -141,38 +172,48 @@ through global placement with the floorplan and Vt checks, and `signoff run
 make signoff
 ```
 
-This builds the block from the sources to the GDS (`build/srif/final/`), then
-the leakage-recovery ECO on that database (`build/srif_vt/final/`, script
-`flow/vt_eco.tcl`), runs `signoff run` on `signoff/srif.toml` and on
+This builds and judges the three levels. The base commit named in
+`flow/release.mk` is exported into `build/base`, and in that tree `make`
+builds the block from the sources to the GDS, the leakage-recovery ECO on it
+(`flow/vt_eco.tcl`), runs `signoff run` on `signoff/srif.toml` and
 `signoff/srif_vt.toml`, and the project's own measurements on both final
 databases: starting utilization and scan chains (`scripts/check_floorplan.py`),
-flops behind clock gates (`scripts/gated_share.py`), Vt shares before and
-after the ECO (`scripts/vt_share.py`), TT leakage before and after from the
-same workload activity (`scripts/leakage.py`), the idle ratio at TT with the
-extracted parasitics (`scripts/idle_ratio.py`), skew and insertion delay
+flops behind clock gates (`scripts/gated_share.py`), Vt shares
+(`scripts/vt_share.py`), TT leakage before and after the leakage ECO
+(`scripts/leakage.py`), the idle ratio at TT (`scripts/idle_ratio.py`), clock
+skew, insertion delay and the spare flops against their regions
 (`scripts/clock_report.py`), the scan shift simulation of the final netlist
 (`scripts/scan_shift.sh`) and the four-state reset run (`scripts/xcheck.sh`).
-Each part is its own make target, and the target fails where any part fails.
-Detailed routing takes most of the time (12 threads, 41.6 GB, 91 minutes on
-the fifth pass); the build to the GDS took about three hours.
+Then the ECO level is built in this tree from the base tree's `srif_vt`
+(`flow/srif_eco.mk`) and judged by `signoff run signoff/srif_eco.toml` and
+the same measurements. Each part is its own make target, and the target fails
+where any part fails. In one build folder without the base tree, `make
+levels` builds and judges `srif` and `srif_vt` from this tree's scripts.
+
+The back end after the clock tree runs: global route with repair, detailed
+route, the ECO stage (port window and hold by Vt swaps), the hold stage (delay
+cells where hold is still under 7.5 ps, routed with every other wire held), the
+finish stage, routed timing and the GDS. Detailed routing takes most of the
+time (12 threads, 40.9 GB, 73 minutes on the sixth pass).
 `scripts/root_gates.tcl` reports the root clock gates' enable setup and clock
-arrivals on the final database.
+arrivals on a final database.
 
 ```
 make handoff
 ```
 
-This writes the views for chip integration from the ECO database into
-`build/handoff/` (GDS, LEF abstract, netlists with and without supplies,
-timing models at SS and FF, SPEF, resolved SDCs for `func` and `shift`) and
-reads them back with `scripts/check_views.py`. doc/integration.rst describes
-them.
+This writes the views for chip integration from the final database of one
+level, `srif_vt` unless `HANDOFF_LEVEL` names another, into `build/handoff/`
+(GDS, LEF abstract, netlists with and without supplies, setup and hold timing
+models at SS and FF, SPEF, resolved SDCs for `func` and `shift`) and checks
+the models against sign-off's port timing with `scripts/check_views.py`.
+doc/integration.rst describes them.
 
 A trial build, which sign-off judges however dirty, stops the router after a
 number of passes and keeps its open violations:
 
 ```
-make SRIF_ROUTER_PASSES=2 SRIF_KEEP_VIOLATIONS=1 signoff
+make SRIF_ROUTER_PASSES=2 SRIF_KEEP_VIOLATIONS=1 levels
 ```
 
 In such a build the ECO stage passes the routed database on unchanged.
