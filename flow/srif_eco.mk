@@ -4,7 +4,7 @@
 # release build sets them to the base tree's (flow/release.mk).
 SRIF_ECO_BUILD := build/srif_eco
 SRIF_ECO_FINAL := $(SRIF_ECO_BUILD)/final
-SRIF_ECO_PATCH := $(SRIF_ECO_BUILD)/patch
+SRIF_ECO_WORK := $(SRIF_ECO_BUILD)/patch
 SRIF_ECO_CONFIG := signoff/srif_eco.toml
 SRIF_ECO_START ?= $(SRIF_VT_FINAL)
 SRIF_ECO_BASE_NETLIST ?= $(SRIF_RESULTS)/1_2_yosys.v
@@ -15,7 +15,7 @@ SRIF_THREADS_eco_patch := 8
 SRIF_THREADS_eco_final := 4
 SRIF_ECO_MAKE = $(MAKE) --no-print-directory -f flow/patch_synth.mk FLOW_HOME=$(FLOW_HOME) \
   PATCH_BASE_DB=$(SRIF_ECO_START)/final.odb PATCH_BASE_NETLIST=$(SRIF_ECO_BASE_NETLIST) \
-  PATCH_RTL=$(SRIF_ECO_SRC)/rtl PATCH_OUT=$(SRIF_ECO_PATCH) PATCH_THREADS=$(SRIF_THREADS_eco_patch) \
+  PATCH_RTL=$(SRIF_ECO_SRC)/rtl PATCH_OUT=$(SRIF_ECO_WORK) PATCH_THREADS=$(SRIF_THREADS_eco_patch) \
   PATCH_CAPPED= ECO_ROUTE_LAUNCHER=
 
 .PHONY: eco-patch eco-final eco-gds eco-route-timing eco-signoff eco-signoff-run
@@ -50,17 +50,17 @@ $(eval $(call srif_eco_stamp,eco_gds,$(SRIF_ECO_FINAL)/final.def flow/stream.sh 
 # input, with the route's marker report.
 $(SRIF_ECO_BUILD)/hold.odb: $(SRIF_ECO_BUILD)/eco_patch.sha
 	@echo "eco patch, log in $(SRIF_ECO_BUILD)/logs/eco_patch.log"
-	@rm -rf $(SRIF_ECO_PATCH)
+	@rm -rf $(SRIF_ECO_WORK)
 	@$(SRIF_ECO_MAKE) patch-check patch-route patch-timing > $(SRIF_ECO_BUILD)/logs/eco_patch.log 2>&1 \
 	  || { rm -f $@; tail -40 $(SRIF_ECO_BUILD)/logs/eco_patch.log; exit 1; }
 	@grep -h "^\(patch\|eco route\|wires kept\|hold\|spares\)" $(SRIF_ECO_BUILD)/logs/eco_patch.log || true
-	@cp $(SRIF_ECO_PATCH)/route/drc.rpt $(SRIF_ECO_BUILD)/reports/hold_drc.rpt
-	@cp $(SRIF_ECO_PATCH)/route/final/final.odb $@
+	@cp $(SRIF_ECO_WORK)/route/drc.rpt $(SRIF_ECO_BUILD)/reports/hold_drc.rpt
+	@cp $(SRIF_ECO_WORK)/route/final/final.odb $@
 
 # Sign-off proves the ECO's netlist against the new RTL's synthesized netlist, which it reads from here.
 $(SRIF_ECO_BUILD)/synth/1_synth.v: $(SRIF_ECO_BUILD)/hold.odb
 	@mkdir -p $(dir $@)
-	cp $(SRIF_ECO_PATCH)/synth/results/asap7/srif/base/1_2_yosys.v $@
+	cp $(SRIF_ECO_WORK)/synth/results/asap7/srif/base/1_2_yosys.v $@
 
 # FINISH, ROUTED TIMING AND GDS
 # The back end's finish and timing stages, run on the ECO's build folder.
