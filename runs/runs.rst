@@ -175,3 +175,12 @@ committed.
      - 0
      - 0 router markers; sign-off routing, DRC and LVS pass
      - 16,089
+   * - 16-eco-patch-trial
+     - 737cc30, scratch folder
+     - interrupt-mask patch on spares of the sixth pass's srif_vt, changed nets routed with the rest held
+     - -90.0 (patch paths, extracted)
+     - not summed
+     - +32.0 (patch paths, extracted)
+     - not run
+     - 0 markers on changed nets after three rounds
+     - 16,089

@@ -42,8 +42,12 @@ The base of release 1.1 is closed; its ECO level is not built yet.
   (`flow/srif_eco.mk`, `flow/patch_synth.mk`) synthesizes the new RTL, maps
   the changed cones onto spares, mends hold from spares, routes only the
   changed nets with every other wire held and proves the patched netlist
-  against the new one. It has not yet produced a signed-off `srif_eco`.
-- Open: `srif_eco` and its sign-off, `frozen` with the base layers kept,
+  against the new one. A trial on the sixth pass's `srif_vt`
+  (runs/16-eco-patch-trial) used 30 spare gates and 2 spare flops, changed 55
+  nets, routed clean with every other wire kept and proved equivalent, with at
+  least 32 ps of hold on its paths, but missed setup at SS by 90 ps on a
+  tapped net. No `srif_eco` database has been finished or signed off.
+- Open: setup of the patch, `srif_eco` and its sign-off, `frozen` with the base layers kept,
   views from it, and release 1.1 built by one `make signoff`; the spare flops'
   clock balance (above); DRC on draws other than sign-off's default 96 of 480
   windows; a second mutant draw of the patched RTL (`--seed 7`) catches 23 of
