@@ -29,8 +29,10 @@ The base of release 1.1 is closed; its ECO level is not built yet.
   sign-off runs passed every check but the record, whose only miss was the
   count of excepted endpoints that the spare flops' scan inputs raised; that
   figure was recorded anew (`--only sdc,constrained,exceptions --record`).
-  Sign-off runs of both levels with the renewed record are under Release 1.1
-  below.
+  A second full run of `srif` with the renewed record gives SIGNOFF PASS (29
+  checks). The second full run of `srif_vt` was stopped by the machine's
+  out-of-memory killer, so `srif_vt` has no SIGNOFF PASS line with the renewed
+  record yet.
 - Every project script passes on both final databases except the clock
   report, which compares each spare flop's clock arrival with the registers
   around it: up to 45.6 ps outside its region's arrivals at FF, against the
@@ -77,9 +79,12 @@ base is built so far:
   2ddbf87 and the hold stage on from commit 9fde38e. It was not built by one
   `make signoff`.
 - `signoff run signoff/srif.toml`: 28 checks passed, record failed on the
-  excepted endpoints alone (renewed).
+  excepted endpoints alone (renewed). Run again with the renewed record:
+  SIGNOFF PASS, 29 checks passed.
 - `signoff run signoff/srif_vt.toml`: 29 checks passed, record failed on the
-  excepted endpoints alone (renewed).
+  excepted endpoints alone (renewed). Its run with the renewed record was
+  killed for lack of memory and not repeated.
+- `--release` was not run on either level.
 
 ## Release 1.0
 
