@@ -176,9 +176,12 @@ if {$::env(ECO_STEP) eq "load"} {
         if {![regexp {\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $box -> x1 y1 x2 y2 layer]} {
           error "unparsed marker box $box"
         }
+        # A min-width or end-of-line marker sits on a short jog that the router patched. Kept out at its own size,
+        # the jog moved one track a round on the first ECO level, so it is kept out 40 nm around.
         set dbu [$block getDbUnitsPerMicron]
-        puts $keepouts [format "%s %d %d %d %d" $layer [expr {round($x1 * $dbu) - 2}] [expr {round($y1 * $dbu) - 2}] \
-          [expr {round($x2 * $dbu) + 2}] [expr {round($y2 * $dbu) + 2}]]
+        set grow [expr {[string match "Corner Spacing" $type] ? 2 : 40}]
+        puts $keepouts [format "%s %d %d %d %d" $layer [expr {round($x1 * $dbu) - $grow}] \
+          [expr {round($y1 * $dbu) - $grow}] [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
         incr near_changed
       } else {
         incr others

@@ -27,6 +27,11 @@ $(SRIF_ECO_SRC)/patched.sha: $(SRIF_ECO_SRC)/inputs.sha
 	@rmdir $(SRIF_ECO_SRC)/next
 	@cp $< $@
 
+# The patched RTL alone, which the ECO level's synthesis reads, so that a bench change does not redo the layout
+$(SRIF_ECO_SRC)/rtl.sha: $(SRIF_ECO_SRC)/patched.sha
+	@cd $(SRIF_ECO_SRC) && sha256sum rtl/*.sv > rtl.sha.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # BENCH, COVERAGE AND MUTANTS
 # Four cores, since the layout runs share the machine.
 SRIF_ECO_CORES ?= 4

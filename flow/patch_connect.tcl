@@ -100,6 +100,33 @@ if {$mode eq "survey"} {
   }
   close $table
   puts "survey: [llength [spare_cells]] spare cells written to $result/survey.tsv"
+
+  # Setup slack at SS in functional mode of each register's QN and D, with the base's extracted parasitics, so
+  # that the map can hang the patch's first gates close to a register whose nets have little to spare.
+  if {[info exists ::env(PATCH_BASE_SPEF)] && $::env(PATCH_BASE_SPEF) ne ""} {
+    source flow/corners.tcl
+    set ::clock_tree_built 1
+    read_constraints constraints/srif_func.sdc
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(PATCH_BASE_SPEF)
+    }
+    set table [open $result/slack.tsv w]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      foreach pin {QN D} {
+        set found [get_pins -quiet "[$inst getName]/$pin"]
+        if {$found eq ""} continue
+        set slack [get_property $found slack_max]
+        if {$slack eq "" || ![string is double -strict $slack]} { error "no setup slack at [$inst getName]/$pin" }
+        puts $table "[plain [$inst getName]]\t$pin\t[format %.1f $slack]"
+        incr count
+      }
+    }
+    close $table
+    if {!$count} { error "no register pin got a setup slack" }
+    puts "survey: setup slack of $count register pins written to $result/slack.tsv"
+  }
   exit
 }
 

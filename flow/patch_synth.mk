@@ -13,10 +13,15 @@ PATCH_CONFIG ?= signoff/srif_eco.toml
 PATCH_HOLD_MARGIN ?= 7.0
 PATCH_SPEF ?= $(PATCH_OUT)/route/final/patched.spef
 PATCH_AVOID ?=
+# The base's extracted parasitics give each tapped register pin its setup slack. A gate of the patch that reads a
+# pin with less than PATCH_TAP_SLACK ps stands next to that register.
+PATCH_BASE_SPEF ?= $(dir $(PATCH_BASE_DB))srif_func.spef
+PATCH_TAP_SLACK ?= 60
 PYTHON ?= python3
 
 PATCH_SYNTH := $(PATCH_OUT)/synth/results/asap7/srif/base
-PATCH_CONES := $(PATCH_CAPPED) $(PYTHON) scripts/patch_cones.py --out $(PATCH_OUT) --threads $(PATCH_THREADS) \
+PATCH_CONES := $(PATCH_CAPPED) env FLOW_HOME=$(FLOW_HOME) SRIF_THREADS=$(PATCH_THREADS) DONT_USE_CELLS="$(SRIF_DONT_USE)" \
+  $(PYTHON) scripts/patch_cones.py --out $(PATCH_OUT) --threads $(PATCH_THREADS) \
   $(if $(PATCH_CAPPED),--capped $(PATCH_CAPPED))
 PATCH_OPENROAD := $(PATCH_CAPPED) env FLOW_HOME=$(FLOW_HOME) SRIF_THREADS=$(PATCH_THREADS) \
   DONT_USE_CELLS="$(SRIF_DONT_USE)" PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) openroad -no_init -no_splash \
@@ -76,7 +81,8 @@ $(PATCH_OUT)/cones/cones.json: $(PATCH_SYNTH)/1_2_yosys.v $(PATCH_OUT)/base.sha 
 # PATCH_AVOID names spares (with *) that the map leaves free, around a spot where the ECO router cannot finish.
 # It is no prerequisite: remove map/ when it changes.
 $(PATCH_OUT)/map/plan.json: $(PATCH_OUT)/cones/cones.json $(PATCH_OUT)/base.sha flow/patch_connect.tcl
-	$(PATCH_CONES) map --base-db $(PATCH_BASE_DB) $(foreach pattern,$(PATCH_AVOID),--avoid '$(pattern)')
+	$(PATCH_CONES) map --base-db $(PATCH_BASE_DB) $(if $(PATCH_BASE_SPEF),--base-spef $(PATCH_BASE_SPEF)) \
+	  --tap-slack $(PATCH_TAP_SLACK) $(foreach pattern,$(PATCH_AVOID),--avoid '$(pattern)')
 
 # CONNECTION AND HOLD
 # The plan's pins move first. Hold through the changed nets is then mended from spares, one mode a session,

@@ -33,7 +33,8 @@ $(SRIF_ECO_BUILD)/$(1).sha: $(2) srif-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call srif_eco_stamp,eco_patch,$(SRIF_ECO_START)/final.odb $(SRIF_ECO_BASE_NETLIST) $(SRIF_ECO_SRC)/patched.sha \
+$(eval $(call srif_eco_stamp,eco_patch,$(SRIF_ECO_START)/final.odb $(SRIF_ECO_START)/srif_func.spef \
+  $(SRIF_ECO_BASE_NETLIST) $(SRIF_ECO_SRC)/rtl.sha \
   flow/patch_synth.mk flow/patch_connect.tcl flow/patch_timing.tcl scripts/patch_cones.py flow/eco_route.mk \
   flow/eco_route.tcl scripts/eco_splice.py scripts/wires_kept.py flow/config.mk flow/synth.tcl $(SRIF_ECO_CONFIG) \
   $(SRIF_BACK_COMMON) constraints/srif_shift.sdc))

@@ -1237,6 +1237,22 @@ def read_survey(path):
     return spares, flops, macros, ports
 
 
+def read_slacks(path):
+    slacks = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise Failure(f"{path}:{number}: unread line {line.strip()}")
+            try:
+                slacks[(fields[0], fields[1])] = float(fields[2])
+            except ValueError:
+                raise Failure(f"{path}:{number}: slack {fields[2]} is no number")
+    if not slacks:
+        raise Failure(f"{path} gives no slack")
+    return slacks
+
+
 def spare_type(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
 
@@ -1259,6 +1275,75 @@ def run_openroad(arguments, environment, log):
         raise Failure(f"OpenROAD failed ({log}):\n{tail}")
 
 
+# RESUBSTITUTION
+# Synthesis may build a new register's next state from the same terms as an unchanged register's data net without
+# that net in its cone: done_unmasked = !rst & X & !mask_next beside done_pending's data = !rst & X. The patch
+# would then tap the sources of X again, and load nets that had no slack to spare. A new register's next state
+# that is an AND of terms and implies such a data net is rewritten as the AND of the data net and the terms that
+# the net does not imply. Terms are matched by random simulation; the equivalence proof of the patched netlist
+# judges the result.
+def and_terms(view, name, positive, terms, depth=0):
+    node = view.nodes.get(name)
+    if node is not None and depth < 24:
+        kind = node[0]
+        if kind in ("buf", "not") and isinstance(node[1], str):
+            and_terms(view, node[1], positive == (kind == "buf"), terms, depth + 1)
+            return terms
+        if (kind == "and" and positive) or (kind == "or" and not positive):
+            for argument in node[1:]:
+                and_terms(view, argument, positive, terms, depth + 1)
+            return terms
+    if (name, positive) not in terms:
+        terms.append((name, positive))
+    return terms
+
+
+def resubstitute(new, targets, reusable, width=2048, seed=1):
+    wanted = [target for target in sorted(targets) if target.startswith("N:")]
+    if not wanted:
+        return []
+    generator = random.Random(seed)
+    mask = (1 << width) - 1
+    values = {name: patterns(generator, width) for name in sorted(new.inputs)}
+    result = new.simulate(values, width, full=True)
+
+    def signature(name, positive):
+        return result[name] if positive else mask ^ result[name]
+
+    lines = []
+    for target in wanted:
+        root = targets[target]
+        whole = new.order([root])
+        terms = and_terms(new, root, True, [])
+        if len(terms) < 2 or root not in result:
+            continue
+        value = result[root]
+        best = None
+        for name in sorted({name[2:] for name in whole if name.startswith("q:")} & set(reusable)):
+            data = new.net(new.registers[name]["data"])
+            if data not in result or value & ~result[data] & mask:
+                continue
+            kept = [(term, positive) for term, positive in terms if result[data] & ~signature(term, positive) & mask]
+            rebuilt = result[data]
+            for term, positive in kept:
+                rebuilt &= signature(term, positive)
+            if rebuilt != value:
+                continue
+            cost = len(new.order([term for term, _ in kept]))
+            if cost < len(whole) and (best is None or cost < best[0]):
+                best = (cost, name, data, kept)
+        if best is None:
+            continue
+        cost, name, data, kept = best
+        node = data
+        for term, positive in kept:
+            node = new.gate("and", node, term if positive else new.gate("not", term))
+        targets[target] = node
+        lines.append(f"{target[2:]}: next state rewritten as the data net of {name} and {len(kept)} more terms "
+                     f"({cost} nodes in their cones, {len(whole)} before)")
+    return lines
+
+
 def command_map(arguments):
     folder = os.path.join(arguments.out, "map")
     os.makedirs(folder, exist_ok=True)
@@ -1268,9 +1353,11 @@ def command_map(arguments):
         raise Failure(f"changed output or macro pins are not patched: {', '.join(cones['changed_pins'][:10])}")
 
     # Survey of the base database
-    run_openroad(arguments, {"PATCH_MODE": "survey", "PATCH_BASE_DB": arguments.base_db, "PATCH_RESULT": folder},
+    run_openroad(arguments, {"PATCH_MODE": "survey", "PATCH_BASE_DB": arguments.base_db, "PATCH_RESULT": folder,
+                             "PATCH_BASE_SPEF": arguments.base_spef or ""},
                  os.path.join(folder, "survey.log"))
     spares, flops, macros, ports = read_survey(os.path.join(folder, "survey.tsv"))
+    slacks = read_slacks(os.path.join(folder, "slack.tsv")) if arguments.base_spef else {}
     if not spares:
         raise Failure(f"{arguments.base_db} holds no spare cells")
     avoided = [spare for spare in spares if any(fnmatch.fnmatchcase(spare["name"], pattern)
@@ -1315,6 +1402,8 @@ def command_map(arguments):
         return None
 
     reusable = {new.net(new.registers[name]["data"]): name for name in cones["reusable_data"]}
+    for line in resubstitute(new, targets, cones["reusable_data"]):
+        print(line)
 
     def traverse(root, sink):
         # The data net of an unchanged register is taken as it is when that register sits near the sink.
@@ -1497,7 +1586,7 @@ def command_map(arguments):
         spare["inverse"] = inverse[name]
 
     summary = place_gates(gates, aliases, constants, cone_inputs, output_names, sinks, chosen_flops, free,
-                          instances, cones, flops, macros, ports, folder, flavour, copies)
+                          instances, cones, flops, macros, ports, folder, flavour, copies, slacks, arguments.tap_slack)
     print(summary)
 
 
@@ -1646,10 +1735,11 @@ def distance(first, second):
 
 
 def place_gates(gates, aliases, constants, cone_inputs, output_names, sinks, chosen_flops, free,
-                instances, cones, flops, macros, ports, folder, flavour, copies):
+                instances, cones, flops, macros, ports, folder, flavour, copies, slacks, tap_slack):
     # Where each cone input comes from
     reference = {}
     position = {}
+    tight = {}
     for label in cone_inputs:
         kind, _, rest = label.partition(":")
         local = blif_name(label)
@@ -1675,6 +1765,12 @@ def place_gates(gates, aliases, constants, cone_inputs, output_names, sinks, cho
             position[local] = macros[instance]
         else:
             raise Failure(f"cone input {label} cannot be found in the database")
+        if reference[local][0] == "pin" and slacks:
+            slack = slacks.get(reference[local][1:])
+            if slack is None and reference[local][1] in flops:
+                raise Failure(f"no setup slack for {'/'.join(reference[local][1:])}")
+            if slack is not None and slack < tap_slack:
+                tight[local] = slack
 
     def resolve(net):
         while net in aliases:
@@ -1699,12 +1795,20 @@ def place_gates(gates, aliases, constants, cone_inputs, output_names, sinks, cho
     # Gates from the inputs on, each to the nearest free spare of its type
     connections = []
     used = []
+    near_tight = []
     for master, pins in gates:
         cell_type = spare_type(master)
         output = resolve(pins["Y"])
         ends = [position[resolve(net)] for pin, net in pins.items() if pin != "Y" and resolve(net) in position]
         ends += [sinks[target] for target in sorted(reaches[output])]
         here = centre(ends or list(sinks.values()))
+        # A gate that reads a net with little setup slack goes next to that net's register, so that the tap adds
+        # the least wire to paths that have no room for it. Its own output has the patch's slack to travel on.
+        short = sorted((tight[resolve(net)], resolve(net)) for pin, net in pins.items()
+                       if pin != "Y" and resolve(net) in tight)
+        if short:
+            here = position[short[0][1]]
+            near_tight.append(f"{'/'.join(reference[short[0][1]][1:])} ({short[0][0]:.1f} ps)")
         if not free[cell_type]:
             raise Failure(f"no free spare {cell_type} left")
         best = min(free[cell_type], key=lambda spare: (distance((spare["x"], spare["y"]), here), spare["name"]))
@@ -1762,11 +1866,17 @@ def place_gates(gates, aliases, constants, cone_inputs, output_names, sinks, cho
                            "spare": chosen_flops[register]["name"]} for target, register in sorted(copies.items())],
                "spares": [{"name": name, "type": cell_type, "cluster": cluster} for name, cell_type, cluster in used],
                "connections": [[instance, pin, list(item)] for instance, pin, item in plan],
-               "left": {cell_type: len(items) for cell_type, items in sorted(free.items())}}
+               "left": {cell_type: len(items) for cell_type, items in sorted(free.items())},
+               "tap_slack_ps": tap_slack if slacks else None,
+               "placed_at_tight_taps": near_tight}
     with open(os.path.join(folder, "plan.json"), "w") as text:
         json.dump(summary, text, indent=1)
     lines = [f"mapped: {len(gates)} gates ({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items()))}), "
              f"{len(chosen_flops)} spare flip-flops, {len(plan)} pin connections"]
+    if slacks:
+        lines.append(f"gates placed at taps under {tap_slack:.0f} ps of setup slack: {', '.join(near_tight) or 'none'}")
+    else:
+        lines.append("no base parasitics given: taps placed without their setup slack")
     for name, spare in sorted(chosen_flops.items()):
         lines.append(f"new register {name}: {spare['name']}, D takes "
                      f"{'the inverse, so QN holds the value' if spare['inverse'] else 'the function'}")
@@ -1955,6 +2065,9 @@ def main():
     parser.add_argument("--config", help="sign-off configuration whose crossing names must exist")
     parser.add_argument("--avoid", action="append", default=[],
                         help="spare names, with *, that the map leaves free (where the ECO router cannot finish)")
+    parser.add_argument("--base-spef", help="extracted parasitics of the base database, for the taps' setup slack")
+    parser.add_argument("--tap-slack", type=float, default=60.0,
+                        help="ps of setup slack under which a tapped net gets the gate that reads it beside its driver")
     parser.add_argument("--reuse-radius", type=float, default=30.0,
                         help="um from the sink within which an unchanged register's data net is reused")
     arguments = parser.parse_args()
