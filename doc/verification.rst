@@ -22,7 +22,8 @@ The bench drives ``clk`` from ``+period_ns`` (1.25 ns by default) and
 so that in case runs no ``cfg_clk`` edge meets a ``clk`` edge. Reset sweeps
 draw this offset at random and stretch one ``cfg_clk`` low phase by a random
 0 to 5 ns before every iteration, so every crossing is seen at many phases.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` too except where a
+case raises it with TEST_MODE.
 
 Both resets are low from time zero for 40 ``clk`` and 10 ``cfg_clk`` cycles.
 Inputs change on the falling edge of their own clock, and outputs are sampled
@@ -81,8 +82,9 @@ files. The reset sweeps are coded in the bench.
      - NaN and infinity at the row input, NaN at beat 21 of APPEND 4
        followed by a clean APPEND, ``rin_last`` early and missing, overflow,
        both ends of the column-norm range, exact ties in
-       t = mul(w, scale), which must round to even, and zero lane partials
-       of both signs.
+       t = mul(w, scale), which must round to even, zero lane partials
+       of both signs, two errors in one APPEND, single lane partials shown
+       in the factor, and a cancellation in the reduction's row update.
      - Interface: Result codes, Commands (an abort). Specification:
        Arithmetic.
    * - ``+test=backpressure``
@@ -90,8 +92,8 @@ files. The reset sweeps are coded in the bench.
        offered before their APPEND, with and without gaps.
      - Interface: Row input, Factor output.
    * - ``+test=regs``
-     - Unmapped and read-only addresses, MAP bits, IRQ writes of 0 and 1 and
-       the completion count.
+     - Unmapped and read-only addresses, MAP bits, IRQ writes of 0 and 1,
+       the completion count, and accesses with ``test_mode`` = 1.
      - Interface: Registers.
    * - ``+test=reset_core``
      - Core resets between commands, during RETRI, APPEND and READ, with a
@@ -202,6 +204,10 @@ mask [95:64], arg [63:32] and data [31:0].
      - Release 1.1 bench only. Wait until the third ``cfg_clk`` edge after
        the last ``reg_ack``, then fail unless ``irq_done`` equals data[0]
        there and at each of the next arg edges.
+   * - 0x0E
+     - TEST_MODE
+     - At the next ``cfg_clk`` falling edge, drive ``test_mode`` with
+       data[0]. ``scan_en`` stays 0.
 
 A RECV with ready held high must cover the beats of one READ, since the
 command write between two READs leaves a gap.
@@ -557,8 +563,8 @@ Mutants and coverage
 Sign-off's mutant check, with its default draw, catches 26 of the 30 mutants
 drawn over all modules (86.7%, the bar is 85%) and 19 of the 20 drawn in
 control logic (95%, the bar is 70%). Three more in all modules and two more in
-control logic were proved equivalent. The runs reach 96.6% of the RTL's lines
-(1,384 of 1,432) and 96.5% of its branches (632 of 655). Every bench run
+control logic were proved equivalent. The runs reach 96.9% of the RTL's lines
+(1,387 of 1,432) and 97.1% of its branches (636 of 655). Every bench run
 passed on the RTL in the same sign-off run.
 
 The CYCLES reads in the commands run were added for a mutant that never sets
@@ -632,7 +638,7 @@ We found no stimulus at the ports for the other survivors:
 
 On release 1.1 the default draw gives the same figures: 26 of 30 caught over
 all modules and 19 of 20 in control logic, with the five survivors above. The
-runs reach 96.6% of the lines (1,384 of 1,432) and 96.5% of the branches (630
+runs reach 96.9% of the lines (1,387 of 1,432) and 97.1% of the branches (634
 of 653), and no line of the new logic is among those missed. No mutant of the
 draw falls in the new logic, so we ran fifteen faults of our own there, one
 at a time, through all twelve runs:
@@ -665,22 +671,127 @@ at a time, through all twelve runs:
    * - the level takes MASK as it stood before the edge
      - none
 
-A second draw (``--seed 7``) also had no mutant in the new logic. It caught
-23 of 30 over all modules and 17 of 20 in control logic, with every survivor
-in logic that release 1.1 leaves unchanged. Those survivors were not followed
-up here.
-
 The last fault moves every effect of a MASK write one core cycle later. Its
 traces at the ports are those of the correct design with the write performed
 one cycle later, which the specification's access latency allows, so no test
 at the ports can tell them apart. The review of the RTL holds the level's
 input to the next state of MASK.
 
+A second draw (``--seed 7``) also had no mutant in the new logic. It caught
+23 of 30 over all modules and 17 of 20 in control logic, and all ten
+survivors were in logic that release 1.1 leaves unchanged. We added tests for
+five of them to the errors and regs runs, and the draw now catches 26 of 30
+(86.7%) and 19 of 20 (95%, three more proved equivalent). The default draw
+and the release 1.0 bench keep the figures above with the new tests.
+
+The new tests are:
+
+- Two APPENDs with two errors each, a NaN at beat 3 and ``rin_last`` high
+  at beat 20, and the reverse order with beats 7 and 20. The first error
+  decides the result.
+- A RETRI whose column 0 holds 0.75, 0.5, 0.25, 0.25 and 0.25 in stack rows
+  0, 1, 2, 3 and 5. Then S = 1, v0 = 1 and scale = -1 exactly, so factor row
+  0 shows, bit for bit, the negated partial of the one lane whose rows hold
+  column c. Lane 0 gets products that are exact ties of both signs. In lane 1
+  row 5 adds a product about 2^24 times smaller than row 1's partial, so the
+  sum's leading one falls a place below the position anticipated from the
+  operands.
+- Two RETRIs on one row each. The first leaves R[0] = (-x, b) with
+  x = 0x3F967A01 and b = 0x44265FEE. The second has y = 2^-20, too small to
+  change s = x^2, so v0 = -2x exactly, and the update R[0][1] =
+  fma(v0, t, b) cancels to -2^-37 (0xAD000000). The sum's leading one then
+  stands one place above the anticipated position, the highest of the three
+  that the normalize step allows for.
+- In the regs run, with ``test_mode`` = 1 and ``scan_en`` = 0, ID, STATUS
+  and a MAP entry are accessed, and the MAP entry is read again in
+  functional mode. The op that sets ``test_mode`` is 0x0E.
+
+We found the operands of the multiply-add cases at the unit, with copies of
+``srif_fma`` holding the faults. Random operands gave the lane cases at once.
+The engine's fault shows only when the sum's leading one reaches the top
+window position, which over half a million random and directed operand sets
+never did. An SBY cover search reached it, and showed that a product with an
+addend of -0 (so t = mul(w, scale)) cannot, nor can one with v0 = -3, -4 or
+-5. The engine case therefore needs a v0 with a full mantissa.
+
+Each test was seen to fail on sign-off's mutant and on the fault applied by
+hand to a copy of the RTL, while the older runs pass on the same copy. The
+fault in lane 0 keeps the register's start value, and the hand copies were
+built with both. A start value of 0 already fails the older errors run,
+since every sum that goes negative is then wrong, so the bench's random start
+gave 1. Then only an exact tie of a same-sign sum changes, and only the new
+ties catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - place
+     - change
+     - caught by, or why nothing at the ports can
+   * - ``srif_rin.sv``, line 97
+     - ``failed`` stuck at 0 (control)
+     - ``errors``: the later error overwrites the result, so STATUS shows
+       FRAMING (0x01000024 for 0x01000014) after the first APPEND with two
+       errors.
+   * - ``srif.sv``, line 57
+     - ``cfg_rst_n`` inverted in the test-mode branch of the configuration
+       reset
+     - ``regs``: the bridge is held in reset while ``cfg_rst_n`` is high, so
+       the ID read in test mode gets no ``reg_ack``.
+   * - ``srif_fma.sv``, line 304, lane 1
+     - the count bit of the pair of mark bits 72 and 71 stuck at 0
+     - ``errors``: with the mark at bit 71 the shift is one short, and with
+       the leading one at bit 70 the sum leaves the window and is taken as
+       zero (0x00000000 for 0xC7FFFFFF).
+   * - ``srif_fma.sv``, line 209, lane 0
+     - ``align_increment`` never loaded (control)
+     - ``errors``: the tie rounds away from even (0x3F40000B for 0x3F40000A).
+   * - ``srif_fma.sv``, line 409, reduction's engine
+     - ``choice[1]`` stuck at 0, so the exponent is taken for the window
+       position two places lower
+     - ``errors``: R[0][1] is 0xAC000000 for 0xAD000000.
+   * - ``srif_rin.sv``, line 48
+     - ``active`` inverted
+     - None. The stored bit then toggles every cycle while an APPEND runs,
+       so ``rin_ready`` is high at most every second cycle and the rows and
+       their data are the same. The interface specification lets
+       ``rin_ready`` drop for a cycle at any time and gives no rate for the
+       row input. An APPEND of six rows took 261 cycles for 165.
+   * - ``srif_clock_gate.sv``, line 10, ``u_datapath_gate``
+     - enable stuck at 1
+     - None. The sequencer's datapath registers are then also clocked while
+       idle and in the two wake cycles. Of those that change there, the
+       counter is cleared at every state change and the phase at the start
+       of a reflection, and the rest take 0 or hold values that no idle
+       state reads. Only power differs.
+   * - ``srif_lane.sv``, line 347, lane 0
+     - ``overflow_diag`` never set
+     - None. The overflowed partial carries exponent 255 into the tree,
+       whose sum for S then overflows as well and sets the same diagonal
+       flag before the scalar unit resolves the reflection, and the
+       sequencer decides only then. With the square of 1.3 x 2^65 in lane
+       0, the abort, STATUS and CYCLES (109) were those of the RTL.
+   * - ``srif_fma.sv``, line 403, lane 3
+     - bit 0 of the flush bound of exponent candidate 3 inverted
+     - None. The bound is read as a one-bit signed constant, so the change
+       makes it -1 and an exponent of 0 is then not flushed. Candidate 3 is
+       used only with a rounding carry, whose mantissa bits are all zero, so
+       the result is the same signed zero.
+   * - ``srif_div.sv``, line 26
+     - the continue term of ``busy`` inverted (control)
+     - None. The divider then steps every second cycle and ends with the
+       same quotient, so each reflection that divides takes 24 cycles more
+       (``retri_cycles`` 37,262 for 36,834, within the bound of 48,000).
+       The interface specification fixes the duration only of a RETRI in
+       which every reflection is skipped, and that RETRI never divides.
+
 Not checked
 -----------
 
-- Scan: ``test_mode`` and ``scan_en`` stay at 0, and ``scan_out`` is not
-  read. The reset bypass in test mode is not exercised.
+- Scan: ``scan_en`` stays at 0, and ``scan_out`` is not read. ``test_mode``
+  is raised only for register accesses with both resets high, and the reset
+  bypass itself is not exercised.
 - The moment a command completes is not visible at the ports, so the rise
   of ``irq_done`` is timed only against an IRQ read that showed done pending
   and against the end of a configuration reset.

@@ -29,6 +29,7 @@ RESET_CFG = 0x0A
 WAIT = 0x0B
 EXPECT_IRQ = 0x0C
 EXPECT_LEVEL = 0x0D
+TEST_MODE = 0x0E
 
 FULL = 0xFFFFFFFF
 STATUS_BUSY = 0x00000001
@@ -102,6 +103,9 @@ class Case:
     def expect_level(self, edges=8):
         """irq_done as the model has it, from the third cfg_clk edge after the last acknowledge and for `edges` more."""
         self.op(EXPECT_LEVEL, arg=edges, data=int(self.model.irq_level))
+
+    def test_mode(self, level):
+        self.op(TEST_MODE, data=int(level))
 
     def measure(self):
         self.op(MEASURE, data=1)
@@ -577,6 +581,55 @@ def errors(case):
     case.append(case.rows(10, n))
     case.retri()
     case.read_factor()
+
+    # two errors in one APPEND, of either kind first
+    words = [word for row in case.rows(2, n) for word in sm.row_to_words(row)]
+    words[3] = words[3] & ~FULL | 0x7FC00000
+    case.append(words=words, invert=20, expect=sm.INPUT)
+    words = [word for row in case.rows(2, n) for word in sm.row_to_words(row)]
+    words[20] = words[20] & ~(FULL << 96) | 0xFF800000 << 96
+    case.append(words=words, invert=7, expect=sm.FRAMING)
+
+    # single lane partials in the factor
+    # Column 0 holds 0.75, 0.5, 0.25, 0.25 and 0.25 in rows 0, 1, 2, 3 and 5, so S = 1 exactly, v0 = 1,
+    # scale = -1, and R[0][c] = -W[c] is the partial of the one lane with a nonzero column c. In lane 0 the
+    # products are exact ties of both signs. In lane 1 row 5 adds a product about 2^24 times smaller than
+    # row 1's partial, which leaves the sum's leading one a place below the position anticipated from the
+    # operands.
+    case.clear(63)
+    rows = [[fp.POSITIVE_ZERO] * sm.COLUMNS for _ in range(6)]
+    for row, pivot in zip(rows, (0.75, 0.5, 0.25, 0.25, 0.0, 0.25)):
+        row[0] = float_bits([pivot])[0]
+    ties = (0xBF800003, 0xBF800007, 0x3F800001, 0x3F800005)
+    for column, value in enumerate(ties, 1):
+        rows[0][column] = value
+    borrows = ((0xCA7B9A4D, 0x3F0B5445), (0x48664616, 0xBD515B2C), (0x48000000, 0xBCE71E5C), (0xC7E0908E, 0xBCB1FFB5))
+    for column, (partial, value) in enumerate(borrows, 5):
+        rows[1][column] = partial + (1 << 23)
+        rows[5][column] = value
+    case.append(rows)
+    case.retri()
+    assert model.factor[0][1:9] == [0x3F400004, 0x3F40000A, 0xBF400002, 0xBF400008,
+                                    0x4A7B9A4C, 0xC8664615, 0xC7FFFFFF, 0x47E0908F]
+    case.read_factor()
+
+    # the reduction's row update at a cancellation
+    # The first RETRI leaves R[0] = (-x, b). In the second, y = 2^-20 is too small to change s = x^2, so
+    # v0 = -2x exactly, and R[0][1] = fma(v0, t, b) cancels to -2^-37. The sum's leading one then stands
+    # one place above the position anticipated from the operands, the highest of the three that the
+    # normalize step allows for.
+    case.clear(2)
+    row = [fp.POSITIVE_ZERO] * sm.COLUMNS
+    row[0:2] = [0x3F967A01, 0xC4265FEE]
+    case.append([row])
+    case.retri()
+    assert model.factor[0][0:2] == [0xBF967A01, 0x44265FEE]
+    row = [fp.POSITIVE_ZERO] * sm.COLUMNS
+    row[0:2] = [float_bits([2.0 ** -20])[0], 0x4E4396FF]
+    case.append([row])
+    case.retri()
+    assert model.factor[0][0:2] == [0x3F967A01, 0xAD000000]
+    case.read_factor()
     case.interrupt()
     case.expect_irq()
 
@@ -649,6 +702,15 @@ def regs(case):
     case.status()
     case.expect_irq()
     assert model.count == 7
+
+    # test mode with scan_en low, where both reset pins act without their synchronizers
+    case.test_mode(True)
+    case.check(sm.ID)
+    case.status()
+    case.write(sm.MAP + 9, 21)
+    case.check(sm.MAP + 9)
+    case.test_mode(False)
+    case.check(sm.MAP + 9)
 
 
 def core_reset(case):

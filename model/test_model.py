@@ -550,4 +550,5 @@ def test_cases_are_current_and_well_formed(tmp_path, runs, folder):
         received = sum(op >> 96 & 0xFFFF for op in ops if op >> 120 == gen_cases.RECV)
         assert sent == len(files["rin"]) <= gen_cases.RIN_MAX
         assert received == len(files["fout"]) <= gen_cases.FOUT_MAX
-        assert all(op >> 120 <= (gen_cases.EXPECT_LEVEL if folder else gen_cases.EXPECT_IRQ) for op in ops)
+        last = gen_cases.EXPECT_LEVEL if folder else gen_cases.EXPECT_IRQ
+        assert all(op >> 120 <= last or op >> 120 == gen_cases.TEST_MODE for op in ops)

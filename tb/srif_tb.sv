@@ -881,6 +881,11 @@ module srif_tb;
         8'h0B:
           repeat (arg) @(posedge clk);
 
+        8'h0E: begin
+          @(negedge cfg_clk);
+          test_mode = data[0];
+        end
+
         8'h0C:
           if (irq_rises != data)
             fail($sformatf("%0d rising edges of irq_done so far, expected %0d", irq_rises, data));
