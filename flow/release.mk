@@ -5,26 +5,28 @@
 SRIF_BASE_COMMIT := c3f1758
 SRIF_BASE := build/base
 SRIF_BASE_BUILD := $(SRIF_BASE)/build
-# The base tree's sign-off of srif runs beside its leakage ECO, and the project's measurements beside both.
+# The base tree's leakage ECO and the project's measurements run beside each other.
 SRIF_BASE_JOBS := 3
-SRIF_BASE_TARGETS := signoff-run own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck \
-  vt-signoff-run vt-own-utilization vt-own-gated vt-own-vt vt-own-leakage vt-own-idle vt-own-clock vt-own-scan
+SRIF_BASE_TARGETS := gds final own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck \
+  vt-gds vt-route-timing build/srif_vt/synth/1_synth.v \
+  vt-own-utilization vt-own-gated vt-own-vt vt-own-leakage vt-own-idle vt-own-clock vt-own-scan
 
 # The ECO level's inputs from the base tree
 SRIF_RELEASE_ECO := SRIF_ECO_START=$(SRIF_BASE_BUILD)/srif_vt/final \
   SRIF_ECO_BASE_NETLIST=$(SRIF_BASE_BUILD)/srif/results/asap7/srif/base/1_2_yosys.v \
   SRIF_ECO_BASE_SYNTH=$(SRIF_BASE_BUILD)/srif/results/asap7/srif/base/1_synth.odb \
   SRIF_ECO_CHAINS=$(SRIF_BASE_BUILD)/srif/cts_chains.tsv \
-  SRIF_ECO_SIGNOFF_ARGS="-D start=$(SRIF_BASE_BUILD)/srif_vt"
+  SRIF_ECO_SIGNOFF_ARGS="--release -D start=$(SRIF_BASE_BUILD)/srif_vt"
 
-.PHONY: signoff base-tree base-signoff base-vt eco-release
+.PHONY: signoff base-tree base-build base-vt base-release eco-release release-handoff
 
-# make signoff builds and judges the three levels: the base tree's srif and srif_vt, then srif_eco on the base
-# tree's srif_vt. Each part goes on where another fails, and the target fails where any part fails.
+# make signoff builds the three levels and judges each with the release bars: the base tree's srif and srif_vt,
+# then srif_eco on the base tree's srif_vt, and writes the hand-off views of srif_eco. The base judgments run
+# beside the ECO level's build. Each part goes on where another fails, and the target fails where any part fails.
 signoff:
 	status=0; \
-	$(MAKE) base-signoff || status=1; \
-	$(MAKE) eco-release || status=1; \
+	$(MAKE) -k -j 2 base-release eco-release || status=1; \
+	$(MAKE) release-handoff || status=1; \
 	exit $$status
 
 base-tree: $(SRIF_BASE)/.commit
@@ -35,12 +37,23 @@ $(SRIF_BASE)/.commit: srif-force
 	  git archive $(SRIF_BASE_COMMIT) | tar -x -C $(SRIF_BASE) && \
 	  echo $(SRIF_BASE_COMMIT) > $@; fi
 
-base-signoff: base-tree
+# The leakage ECO comes first, so that the rest of the base and the ECO level can be built side by side.
+base-build: base-vt
 	$(MAKE) -C $(SRIF_BASE) -j $(SRIF_BASE_JOBS) -k $(SRIF_BASE_TARGETS)
 
-# The ECO level needs only the base tree's leakage ECO and its timing, not its sign-off.
+# Sign-off runs in the base tree, one after the other, on what base-build made.
+base-release: base-build
+	status=0; \
+	(cd $(SRIF_BASE) && $(SIGNOFF) run signoff/srif.toml --release) || status=1; \
+	(cd $(SRIF_BASE) && $(SIGNOFF) run signoff/srif_vt.toml --release) || status=1; \
+	exit $$status
+
+# The ECO level needs only the base tree's leakage ECO and its timing.
 base-vt: base-tree
 	$(MAKE) -C $(SRIF_BASE) vt-eco vt-route-timing
 
 eco-release: base-vt
 	$(MAKE) -k $(SRIF_RELEASE_ECO) eco-signoff-run $(SRIF_ECO_OWN)
+
+release-handoff:
+	$(MAKE) HANDOFF_LEVEL=srif_eco handoff
