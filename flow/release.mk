@@ -16,16 +16,17 @@ SRIF_RELEASE_ECO := SRIF_ECO_START=$(SRIF_BASE_BUILD)/srif_vt/final \
   SRIF_ECO_BASE_NETLIST=$(SRIF_BASE_BUILD)/srif/results/asap7/srif/base/1_2_yosys.v \
   SRIF_ECO_BASE_SYNTH=$(SRIF_BASE_BUILD)/srif/results/asap7/srif/base/1_synth.odb \
   SRIF_ECO_CHAINS=$(SRIF_BASE_BUILD)/srif/cts_chains.tsv \
+  SRIF_ECO_START_ACTIVITY=$(SRIF_BASE_BUILD)/power/idle_ratio_vt \
   SRIF_ECO_SIGNOFF_ARGS="--release -D start=$(SRIF_BASE_BUILD)/srif_vt"
 
-.PHONY: signoff base-tree base-build base-vt base-release eco-release release-handoff
+.PHONY: signoff base-tree base-build base-vt base-release eco-release eco-leakage-release release-handoff
 
 # make signoff builds the three levels and judges each with the release bars: the base tree's srif and srif_vt,
 # then srif_eco on the base tree's srif_vt, and writes the hand-off views of srif_eco. The base judgments run
 # beside the ECO level's build. Each part goes on where another fails, and the target fails where any part fails.
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 base-release eco-release || status=1; \
+	$(MAKE) -k -j 2 base-release eco-release eco-leakage-release || status=1; \
 	$(MAKE) release-handoff || status=1; \
 	exit $$status
 
@@ -53,7 +54,11 @@ base-vt: base-tree
 	$(MAKE) -C $(SRIF_BASE) vt-eco vt-route-timing
 
 eco-release: base-vt
-	$(MAKE) -k $(SRIF_RELEASE_ECO) eco-signoff-run $(SRIF_ECO_OWN)
+	$(MAKE) -k $(SRIF_RELEASE_ECO) eco-signoff-run $(filter-out eco-own-leakage,$(SRIF_ECO_OWN))
+
+# The ECO level's leakage reads the workload activity of the base tree's srif_vt, which base-build simulates.
+eco-leakage-release: base-build eco-release
+	$(MAKE) $(SRIF_RELEASE_ECO) eco-own-leakage
 
 release-handoff:
 	$(MAKE) HANDOFF_LEVEL=srif_eco handoff

@@ -10,6 +10,7 @@ SRIF_ECO_START ?= $(SRIF_VT_FINAL)
 SRIF_ECO_BASE_NETLIST ?= $(SRIF_RESULTS)/1_2_yosys.v
 SRIF_ECO_BASE_SYNTH ?= $(SRIF_RESULTS)/1_synth.odb
 SRIF_ECO_CHAINS ?= $(SRIF_BUILD)/cts_chains.tsv
+SRIF_ECO_START_ACTIVITY ?= build/power/idle_ratio_vt
 SRIF_ECO_SIGNOFF_ARGS ?=
 SRIF_THREADS_eco_patch := 8
 SRIF_THREADS_eco_final := 4
@@ -110,10 +111,12 @@ eco-own-gated: $(SRIF_ECO_FINAL)/final.odb
 eco-own-vt: $(SRIF_ECO_FINAL)/final.odb
 	python3 scripts/vt_share.py $< --before $(SRIF_ECO_START)/final.odb --min-rvt 35
 
-eco-own-leakage: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef eco-own-idle
+# Leakage against the start, with the start's workload activity from the base's idle-ratio run, as for the leakage
+# ECO. The patch's new nets are not in that simulation.
+eco-own-leakage: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef
 	python3 scripts/leakage.py $< --spef $(SRIF_ECO_FINAL)/srif_func.spef --before $(SRIF_ECO_START)/final.odb \
-	  --before-spef $(SRIF_ECO_START)/srif_func.spef --activity build/power/idle_ratio_eco --work build/power/leakage_eco \
-	  --threads 4
+	  --before-spef $(SRIF_ECO_START)/srif_func.spef --activity $(SRIF_ECO_START_ACTIVITY) \
+	  --work build/power/leakage_eco --threads 4
 
 eco-own-idle: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef
 	python3 scripts/idle_ratio.py $< --spef $(SRIF_ECO_FINAL)/srif_func.spef --work build/power/idle_ratio_eco --threads 4
