@@ -10,9 +10,9 @@ crosses between the two clocks itself. Ports, registers and command rules
 are in the interface specification. These notes give what the chip needs
 around the block.
 
-Figures that come from a layout are those of the leakage ECO's database of
-run 14-fifth-pass, release 1.0, which passed sign-off (``srif_vt``), unless a
-section names run 15-sixth-pass, the base of release 1.1 with spare cells.
+Figures that come from a layout are those of release 1.1, the ECO level
+``srif_eco`` of run 17-eco-level, which passed sign-off. Its base is the
+leakage ECO ``srif_vt`` of run 15-sixth-pass.
 
 Operation
 ---------
@@ -28,13 +28,47 @@ Operation
 4. A command written while another runs is refused. STATUS.refusal gives the
    reason by the time ``reg_ack`` of the write rises.
 
+Release 1.1 adds IRQ_MASK at 0x05. Software that polls STATUS instead of
+taking the interrupt writes 1 to its bit 0 (MASK) once after the core reset,
+and ``irq_done`` then stays low. Completions still set done pending in IRQ,
+and a write of 1 to IRQ bit 0 still clears it.
+
+Register change in release 1.1
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+     - content
+   * - 0x05
+     - IRQ_MASK
+     - read and write
+     - 0, by the core reset only
+     - bit 0 MASK holds ``irq_done`` low; bits 31 to 1 read 0
+
+- ``irq_done`` is done pending and not MASK, taken from one ``clk`` flop and
+  synchronized into ``cfg_clk``. A write that changes MASK moves
+  ``irq_done`` to the new level within 3 ``cfg_clk`` cycles after its
+  ``reg_ack``.
+- Writes to IRQ are as in release 1.0. A write of IRQ never changes MASK.
+- The configuration reset leaves MASK as it is. A completion that the host has
+  not cleared raises ``irq_done`` again after a configuration reset unless
+  MASK is 1. Software that starts again after a configuration reset must
+  therefore write IRQ_MASK before it waits for ``irq_done``.
+- With MASK left at 0, release 1.1 behaves at its pins as release 1.0, and
+  the interface specification's timing of ``irq_done`` is unchanged.
+
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final
-database of one level, the leakage ECO's (``srif_vt``) unless
-``HANDOFF_LEVEL`` names another. A later level with the same folder layout,
-such as ``srif_eco``, is built with ``make handoff HANDOFF_LEVEL=srif_eco``.
+``make handoff HANDOFF_LEVEL=srif_eco`` writes the views of release 1.1 into
+``build/handoff/`` from the final database of ``srif_eco``, and ``make
+signoff`` does the same. Without ``HANDOFF_LEVEL`` the views come from
+``srif_vt``, the level that release 1.0 delivered.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +168,7 @@ corner, with sign-off's port drivers, loads and budgets. Each budget counts
 from the clock arrival at the register that sign-off took as its reference at
 that corner. The worst setup and hold slack of each port is then compared
 with sign-off's own slack for that port. A model may read a slack at most
-10 ps below sign-off's, and never above it. On the ``srif_vt`` database the
+10 ps below sign-off's, and never above it. On the ``srif_eco`` database the
 models read as follows.
 
 .. list-table::
@@ -148,26 +182,27 @@ models read as follows.
    * - ``srif_ss_late.lib``
      - setup
      - 359
-     - -4.6 to -1.9 ps
-     - ``rst_n``, 39.6 ps (43.6 ps)
+     - -4.1 to -1.9 ps
+     - ``fout_ready``, 12.0 ps (14.6 ps)
    * - ``srif_ss_early.lib``
      - hold
      - 357
-     - -3.7 to -1.0 ps
-     - ``scan_in[6]``, 48.4 ps (50.0 ps)
+     - -3.8 to -1.0 ps
+     - ``scan_in[7]``, 49.8 ps (51.5 ps)
    * - ``srif_ff_late.lib``
      - setup
      - 359
-     - -6.4 to -2.1 ps
-     - ``rst_n``, 317.4 ps (321.2 ps)
+     - -6.6 to -2.0 ps
+     - ``rst_n``, 318.3 ps (322.1 ps)
    * - ``srif_ff_early.lib``
      - hold
      - 357
-     - -3.7 to -2.4 ps
-     - ``fout_ready``, 1.4 ps (4.2 ps)
+     - -3.8 to -2.4 ps
+     - ``rin_data[124]``, 11.7 ps (14.3 ps)
 
 The check fails when the FF late model is given in place of the FF early
-one. Hold at all 181 outputs then reads above sign-off's, by up to 68.5 ps.
+one under its name. Hold at all 181 outputs then reads above sign-off's, by
+61 to 63 ps at the ten outputs that the check lists.
 
 Outline, pins and supply
 ------------------------
@@ -261,16 +296,16 @@ count from, as follows.
      - TT
      - FF
    * - ``clk``
-     - 483 ps
+     - 484 ps
      - 358 ps
-     - 289 ps
+     - 290 ps
    * - ``cfg_clk``
-     - 242 ps
-     - 187 ps
-     - 158 ps
+     - 245 ps
+     - 190 ps
+     - 160 ps
 
 Registers at ports lie within 62.5 ps of that mean at every corner, as
-sign-off's clock check requires (-52.3 to +43.8 ps at SS in the flow's
+sign-off's clock check requires (-35.9 to +51.6 ps at SS in the flow's
 reading).
 
 Clocks and modes
@@ -366,25 +401,26 @@ at TT with extracted parasitics.
      - value
      - how
    * - whole block, workload
-     - 61.1 mW
+     - 61.5 mW
      - sign-off power check
    * - of it, SRAMs (estimate)
      - 40.6 mW
      - their typical Liberty and 3 mW each at full access
    * - of it, standard cells
-     - 20.5 mW
+     - 21.0 mW
      - sign-off power check
    * - standard cells, busy (63-state RETRI)
-     - 23.2 mW
+     - 23.6 mW
      - idle-ratio script on the final database
    * - standard cells, idle (no command, both clocks running, clock tree
        included)
-     - 1.23 mW, 5.3% of busy
+     - 1.70 mW, 7.2% of busy
      - idle-ratio script on the final database
    * - standard-cell leakage before the leakage ECO, busy / idle window
-     - 154.2 / 203.4 uW
+     - 155.4 / 205.5 uW
      - leakage script, workload activity
-   * - standard-cell leakage after the leakage ECO, busy / idle window
+   * - standard-cell leakage after the leakage ECO and the metal ECO, busy /
+       idle window
      - 43.6 / 52.4 uW
      - leakage script, the same activity
    * - SRAM leakage (estimate)
@@ -405,14 +441,14 @@ as the specification's power grid section sets out).
      - drop in the block
      - share of the 2% limit
    * - VDD
-     - 12.9 mV, 1.85%
-     - 92%
+     - 9.8 mV, 1.40%
+     - 70%
    * - VSS
-     - 10.9 mV, 1.55%
-     - 78%
+     - 10.7 mV, 1.53%
+     - 76%
 
 The chip's drop down to the M9 straps adds to these. With 2% per rail for the
-whole chip, the chip's grid keeps 0.15% on VDD and 0.45% on VSS.
+whole chip, the chip's grid keeps 0.60% on VDD and 0.47% on VSS.
 
 Scan and test controls
 ----------------------
@@ -470,6 +506,70 @@ two-input mux), two SDFHx1 scan flops and a TIELOx1 that ties every input.
 - The gates are RVT after the leakage ECO and dont_touch. Cluster names
   follow the region, for example ``spare_lane1_8_nand2x1_0`` or
   ``spare_north3_flop_1``.
+
+Metal-only ECO of release 1.1
+-----------------------------
+
+Release 1.1 (``srif_eco``) is the database of ``srif_vt`` with IRQ_MASK added
+in metal. Every cell keeps its master and place, fill included, and sign-off's
+frozen check passed with the base layers kept. The outline, pins, pin order
+and supply straps are also those of release 1.0, because the base of release
+1.1 was placed again on the same floorplan, so the chip's floorplan and grid
+need no change.
+
+- New logic: the MASK flop and the flop that holds the masked level are spare
+  flops of cluster ``lane1_8`` (``spare_lane1_8_flop_1`` and
+  ``spare_lane1_8_flop_0``), and 24 spare gates form the address decode of
+  0x05, MASK's next state, the masked level and the read of bit 0. The masked
+  level's flop drives the synchronizer's first stage alone.
+- Changed nets: 47 (24 new, 15 existing nets that gained a load or lost one,
+  6 spare tie nets, 2 spare flop outputs). Every other net keeps its wiring.
+- Layers touched: M2 to M6 and the vias V1 to V5. M1, M7, M8 and M9 and every
+  layer below M1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare type
+     - used
+     - left
+   * - INVx2
+     - 7
+     - 217
+   * - BUFx2
+     - 0
+     - 112
+   * - NAND2x1
+     - 6
+     - 162
+   * - NOR2x1
+     - 9
+     - 159
+   * - AOI21x1
+     - 1
+     - 111
+   * - OAI21x1
+     - 0
+     - 112
+   * - XOR2x1
+     - 1
+     - 55
+   * - AO22x1
+     - 0
+     - 112
+   * - SDFHx1
+     - 2
+     - 110
+
+Of the 26 spares used, 14 are in cluster ``lane1_8``, 9 in ``north4`` and one
+each in ``lane1_7``, ``north0``, ``north5`` and ``north6``. Clusters
+``lane1_8`` and ``north4`` are now mostly used, so a next ECO near the
+sequencer or the register bridge takes its spares from ``lane1_6``,
+``lane1_7``, ``lane0_8``, ``lane2_8`` and the other north-edge clusters. The
+other 50 clusters are whole. The spare flops' clock arrivals are not
+balanced with the registers around them (up to 45.6 ps outside their
+region's arrivals at FF on ``srif_vt``), so an ECO that uses one must time its
+new paths, as this one did.
 
 Estimates
 ---------

@@ -184,3 +184,12 @@ committed.
      - not run
      - 0 markers on changed nets after three rounds
      - 16,089
+   * - 17-eco-level
+     - e3e524e
+     - interrupt mask on 24 spare gates and 2 spare flops of the sixth pass's srif_vt, 47 nets routed with the rest held, whole sign-off run of srif_eco with the release bars
+     - +3.7 (extracted)
+     - 0
+     - +14.1 (extracted)
+     - 0
+     - 0 markers on changed nets after three rounds; sign-off routing, DRC, LVS and frozen pass
+     - 16,089

@@ -16,47 +16,38 @@ the spare cells of `srif_vt`, the level `srif_eco`.
 ![Standard cells of the routed block by unit, the spare-cell clusters, the eight SRAMs and the pin sides](runs/srif_floorplan.png)
 
 Standard cells by unit, spare-cell clusters, SRAMs and pin sides of the final
-block of `srif_vt` (runs/15-sixth-pass), drawn by `flow/floorplan_picture.py`
+block of `srif_vt` (runs/15-sixth-pass), which `srif_eco` keeps but for the
+wiring of 47 nets, drawn by `flow/floorplan_picture.py`
 (`make srif-floorplan-picture`) from the final DEF. runs/srif_routed.png shows
 the routed wires of the whole block beside one lane's SRAM pins.
 
 ## Status
 
-The base of release 1.1 is closed; its ECO level is not built yet.
+Release 1.1 is built and judged level by level, and all three levels pass
+sign-off with the release bars. It has not yet been built by one `make
+signoff` from a clean checkout, and the clock report fails on the spare flops.
 
-- `srif` and `srif_vt` of the sixth pass (runs/15-sixth-pass) carry the spare
-  cells and keep at least 6 ps of hold at every corner in both modes. Their
-  sign-off runs passed every check but the record, whose only miss was the
-  count of excepted endpoints that the spare flops' scan inputs raised; that
-  figure was recorded anew (`--only sdc,constrained,exceptions --record`).
-  A second full run of `srif` with the renewed record gives SIGNOFF PASS (29
-  checks). The second full run of `srif_vt` was stopped by the machine's
-  out-of-memory killer, so `srif_vt` has no SIGNOFF PASS line with the renewed
-  record yet.
-- Every project script passes on both final databases except the clock
-  report, which compares each spare flop's clock arrival with the registers
-  around it: up to 45.6 ps outside its region's arrivals at FF, against the
-  report's bar of 10 ps (28 findings).
-- The interrupt mask is specified (interface specification), modelled, and
-  written as a patch of the RTL and testbench in `eco/`, which `make eco-src`
-  applies to a copy. Its bench, coverage and mutants pass in sign-off on the
-  patched copy (`make eco-bench`). The flow of the ECO level
-  (`flow/srif_eco.mk`, `flow/patch_synth.mk`) synthesizes the new RTL, maps
-  the changed cones onto spares, mends hold from spares, routes only the
-  changed nets with every other wire held and proves the patched netlist
-  against the new one. A trial on the sixth pass's `srif_vt`
-  (runs/16-eco-patch-trial) used 30 spare gates and 2 spare flops, changed 55
-  nets, routed clean with every other wire kept and proved equivalent, with at
-  least 32 ps of hold on its paths, but missed setup at SS by 90 ps on a
-  tapped net. No `srif_eco` database has been finished or signed off.
-- Open: setup of the patch, `srif_eco` and its sign-off, `frozen` with the base layers kept,
-  views from it, and release 1.1 built by one `make signoff`; the spare flops'
-  clock balance (above); DRC on draws other than sign-off's default 96 of 480
-  windows; a second mutant draw of the patched RTL (`--seed 7`) catches 23 of
-  30, below the bar of 26, with every survivor in logic that the ECO leaves
-  unchanged; a mutant that makes the masked level use MASK as it stood before
-  the clock edge survives every test, because at the ports it looks like a
-  write that lands one cycle later.
+- `srif` and `srif_vt` are the sixth pass (runs/15-sixth-pass). `signoff run
+  --release` gives SIGNOFF PASS on both (29 and 30 checks), with the bench of
+  commit 93110d4.
+- `srif_eco` is the ECO level on the sixth pass's `srif_vt` (runs/17-eco-level):
+  24 spare gates and 2 spare flops carry IRQ_MASK, 47 nets were routed again
+  and every other net kept its wiring. `signoff run --release` gives SIGNOFF
+  PASS (30 checks), and `frozen` passes with the base layers kept: no cell
+  added, removed, resized or moved. `make handoff HANDOFF_LEVEL=srif_eco`
+  built its views and `check_views` passed.
+- Every project script passes on the three final databases but the clock
+  report. It compares each spare flop's clock arrival with the registers
+  around it, and finds up to 45.6 ps outside its region's arrivals at FF
+  against its bar of 10 ps (28 findings on each level). Two tries at the
+  clock-tree stage did not mend it (runs/17-eco-level).
+- `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
+  path that had 26.6 ps on the base.
+- Open: release 1.1 built by one `make signoff` (about five hours), the spare
+  flops' clock balance, and DRC on draws other than sign-off's default 96 of
+  480 windows. A mutant that makes the masked level take MASK as it stood
+  before the clock edge survives every test, because at the ports it looks
+  like a write that lands one cycle later.
 - The block is about twice the 50,000 placed cells of the first plan; the
   specification's size section gives the reasons and is now the plan.
 
@@ -66,25 +57,29 @@ patch in `eco/` so that the base rebuilds from the frozen RTL.
 
 ## Release 1.1
 
-Release 1.1 is the base of the sixth pass and the ECO level on it. The base
-levels are built and judged from the base commit, the last before the RTL
-change (`SRIF_BASE_COMMIT` in `flow/release.mk`), exported into
-`build/base`, and the ECO level starts from that tree's `srif_vt`. Only the
-base is built so far:
+Release 1.1 is the base of the sixth pass and the ECO level on it.
+`make signoff` builds the base levels from the base commit, the last before
+the RTL change (`SRIF_BASE_COMMIT` in `flow/release.mk`), exported into
+`build/base`, and starts the ECO level from that tree's `srif_vt`. The
+figures here come from the level-by-level build:
 
 - The sixth pass ran in one build folder from global placement, whose
   synthesis and floorplan stages had unchanged inputs, with stage targets
   (`make cts`, `make route`, `make final gds`, then the sign-off targets of
-  both levels side by side). The stages up to the ECO stage come from commit
-  2ddbf87 and the hold stage on from commit 9fde38e. It was not built by one
-  `make signoff`.
-- `signoff run signoff/srif.toml`: 28 checks passed, record failed on the
-  excepted endpoints alone (renewed). Run again with the renewed record:
-  SIGNOFF PASS, 29 checks passed.
-- `signoff run signoff/srif_vt.toml`: 29 checks passed, record failed on the
-  excepted endpoints alone (renewed). Its run with the renewed record was
-  killed for lack of memory and not repeated.
-- `--release` was not run on either level.
+  both levels). The stages up to the ECO stage come from commit 2ddbf87 and
+  the hold stage on from commit 9fde38e, whose flow files equal those of the
+  base commit c3f1758.
+- The ECO level ran in the same build folder with the `eco-*` targets from
+  commit e3e524e: the patch in 40 minutes at 8 threads, then the finish,
+  routed-timing and GDS stages. Run twice from an empty work folder, the patch
+  gave the same database byte for byte.
+- `signoff run --release`: `srif` SIGNOFF PASS, 29 checks; `srif_vt` SIGNOFF
+  PASS, 30 checks; `srif_eco` SIGNOFF PASS, 30 checks. The `srif_eco` record
+  was written by a full run of its own before (`--record`, SIGNOFF PASS, 29
+  checks and the record not compared).
+- `make handoff HANDOFF_LEVEL=srif_eco`: the views of `srif_eco` and
+  `check_views` PASS. Every port's model slack lies 1.0 to 6.6 ps below
+  sign-off's.
 
 ## Release 1.0
 
@@ -97,38 +92,39 @@ spare cells and no IRQ_MASK.
 
 ## Targets and results
 
-The figures come from the sign-off runs of the sixth pass (runs/15-sixth-pass)
-on the databases that the stages of commits 2ddbf87 and 9fde38e built, and
-from the project's scripts on them. Figures marked (est.) rest on the SRAM's
-typical-only timing and power view and are estimates: setup and hold on paths
-that touch an SRAM, the SRAMs' share of power, and their share of the IR drop.
-`srif_eco` is not built yet.
+The figures come from the `--release` sign-off runs of the sixth pass
+(runs/15-sixth-pass) and of the ECO level (runs/17-eco-level), on the
+databases that the stages of commits 2ddbf87 and 9fde38e (base) and e3e524e
+(ECO level) built, and from the project's scripts on them. Figures marked
+(est.) rest on the SRAM's typical-only timing and power view and are
+estimates: setup and hold on paths that touch an SRAM, the SRAMs' share of
+power, and their share of the IR drop.
 
-| target | specification | `srif` | `srif_vt` |
-|---|---|---|---|
-| core clock, setup at SS in `func` | 1.25 ns, 40 ps uncertainty | +47.7 ps, TNS 0; +226.2 at TT, +325.7 at FF | +8.0 ps, TNS 0; +223.4 at TT, +322.1 at FF |
-| setup in `shift` (10 ns) | met at every corner | +2,748.9 ps at SS, +3,594.3 at TT, +4,058.0 at FF | +2,758.3 ps at SS, +3,610.4 at TT, +4,079.8 at FF |
-| hold, both modes | met at every corner, 6 ps kept for flat chip timing | +16.2 ps at SS, +15.5 at TT, +7.6 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF (est. at the SRAM inputs) |
-| registers at ports near the mean clock arrival | within 62.5 ps (5% of the period) | 55.9 to 56.9 ps at the three corners | met (clocks check) |
-| clock-pin slew | at most 60 ps at TT | 28.4 ps | 28.2 ps |
-| port budgets, derates, crossings | limits file | sdc, constrained, exceptions, crossings pass in both modes | same |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC (96 of 480 windows) and LVS pass | same, and frozen passes (29,653 cells swapped; none added, moved or removed; no wire changed) |
-| RTL against the final netlist | equal | rtl and equiv pass | rtl and equiv pass |
-| static IR drop | 2% a rail | 1.53% (VSS, 10.7 mV, est. SRAM share) | 1.53% (VSS, 10.7 mV, est. SRAM share) |
-| RETRI, 63 states, 32 rows | at most 48,000 cycles | 36,834 cycles | same RTL |
-| die area | at most 46,500 um2 | 45,781 um2 (191.8 x 238.7 um) | same |
-| starting utilization | 54% | 54.11% (core 189.6 x 236.5 um), aspect 1.247 | same |
-| placed cells | about 105,000 (specification, size section) | 106,102 with 1,232 spare (98,386 synthesized), 16,089 um2 | same cells |
-| spare cells | about 1% of the cell area | 1,232 cells, 144.5 um2 (0.9%), 56 clusters, 112 flops | same, gates RVT |
-| SLVT share | at most 25% of cells | 5.9% | 0.4% |
-| RVT share after the leakage ECO | at least 35% of cells | 68.9% | 96.8% (LVT 2.8%, the clock tree) |
-| standard-cell leakage at TT, workload's busy window | | 155.4 uW (SRAMs 1,030 uW, est.) | 43.6 uW (-71.9%) |
-| flops behind clock gates | at least 90% | 97.9% (the spare flops are free-running) | 97.9% |
-| idle over full-load cell power, TT | at most 14% | 7.7% (1.86 of 24.3 mW) | 7.2% (1.70 of 23.6 mW) |
-| power, workload at TT | | 62.1 mW (SRAMs 40.6 mW, est.), 1.19 mW leakage | 61.5 mW, 1.07 mW leakage |
-| scan chains | 16, one domain each | 15 x 1,193 or 1,194 `clk` flops, 1 x 79 `cfg_clk`; shift passes on the final netlist | passes |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | same RTL and bench |
-| coverage | 90% of lines and branches | 96.6% lines, 96.5% branches | same |
+| target | specification | `srif` | `srif_vt` | `srif_eco` |
+|---|---|---|---|---|
+| core clock, setup at SS in `func` | 1.25 ns, 40 ps uncertainty | +47.7 ps, TNS 0; +226.2 at TT, +325.7 at FF | +8.0 ps, TNS 0; +223.4 at TT, +322.1 at FF | +3.7 ps, TNS 0; +223.4 at TT, +322.1 at FF |
+| setup in `shift` (10 ns) | met at every corner | +2,748.9 ps at SS, +3,594.3 at TT, +4,058.0 at FF | +2,758.3 ps at SS, +3,610.4 at TT, +4,079.8 at FF | +2,758.3 ps at SS, +3,610.3 at TT, +4,079.7 at FF |
+| hold, both modes | met at every corner, 6 ps kept for flat chip timing | +16.2 ps at SS, +15.5 at TT, +7.6 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF; the patch's own paths at least +30.2 at FF |
+| registers at ports near the mean clock arrival | within 62.5 ps (5% of the period) | 55.9 to 56.9 ps at the three corners | met (clocks check) | met (clocks check) |
+| clock-pin slew | at most 60 ps at TT | 28.4 ps | 28.2 ps | 28.2 ps |
+| port budgets, derates, crossings | limits file | sdc, constrained, exceptions, crossings pass in both modes | same | same, 77 crossings; the masked level's spare flop alone feeds the synchronizer |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC (96 of 480 windows) and LVS pass | same, and frozen passes (29,653 cells swapped; none added, moved or removed; no wire changed) | same, and frozen passes with the base layers kept (no cell added, removed, resized or moved; 47 nets rerouted) |
+| RTL against the final netlist | equal | rtl and equiv pass | rtl and equiv pass | rtl and equiv pass against the release 1.1 RTL |
+| static IR drop | 2% a rail | 1.53% (VSS, 10.7 mV, est. SRAM share) | 1.53% (VSS, 10.7 mV, est. SRAM share) | 1.53% (VSS, 10.7 mV, est. SRAM share) |
+| RETRI, 63 states, 32 rows | at most 48,000 cycles | 36,834 cycles | same RTL | 36,834 cycles |
+| die area | at most 46,500 um2 | 45,781 um2 (191.8 x 238.7 um) | same | same |
+| starting utilization | 54% | 54.11% (core 189.6 x 236.5 um), aspect 1.247 | same | same |
+| placed cells | about 105,000 (specification, size section) | 106,102 with 1,232 spare (98,386 synthesized), 16,089 um2 | same cells | same cells, 26 spares in use |
+| spare cells | about 1% of the cell area | 1,232 cells, 144.5 um2 (0.9%), 56 clusters, 112 flops | same, gates RVT | 24 gates and 2 flops used, 1,150 left and 56 ties |
+| SLVT share | at most 25% of cells | 5.9% | 0.4% | 0.4% |
+| RVT share after the leakage ECO | at least 35% of cells | 68.9% | 96.8% (LVT 2.8%, the clock tree) | 96.8% |
+| standard-cell leakage at TT, workload's busy window | | 155.4 uW (SRAMs 1,030 uW, est.) | 43.6 uW (-71.9%) | 43.6 uW, as `srif_vt` (idle window 52.4 uW) |
+| flops behind clock gates | at least 90% | 97.9% (the spare flops are free-running) | 97.9% | 97.9% |
+| idle over full-load cell power, TT | at most 14% | 7.7% (1.86 of 24.3 mW) | 7.2% (1.70 of 23.6 mW) | 7.2% (1.70 of 23.6 mW) |
+| power, workload at TT | | 62.1 mW (SRAMs 40.6 mW, est.), 1.19 mW leakage | 61.5 mW, 1.07 mW leakage | 61.5 mW, 1.07 mW leakage |
+| scan chains | 16, one domain each | 15 x 1,193 or 1,194 `clk` flops, 1 x 79 `cfg_clk`; shift passes on the final netlist | passes | passes |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | same RTL and bench | 26 of 30, 19 of 20 (and with `--seed 7`) |
+| coverage | 90% of lines and branches | 96.9% lines, 97.1% branches | same | 96.9% lines, 97.1% branches |
 
 The block keeps 6 ps of hold at every corner, because hold inside a block
 read 4 to 6 ps worse in flat chip timing than in the block alone on other
@@ -181,11 +177,11 @@ Vt checks, and `signoff run --early` on the placed database.
 make signoff
 ```
 
-This builds and judges the three levels. The base commit named in
-`flow/release.mk` is exported into `build/base`, and in that tree `make`
-builds the block from the sources to the GDS, the leakage-recovery ECO on it
-(`flow/vt_eco.tcl`), runs `signoff run` on `signoff/srif.toml` and
-`signoff/srif_vt.toml`, and the project's own measurements on both final
+This builds the three levels, judges each with the release bars (`signoff
+run --release`) and writes the hand-off views of `srif_eco`. The base commit
+named in `flow/release.mk` is exported into `build/base`. In that tree `make`
+builds the block from the sources to the GDS and the leakage-recovery ECO on
+it (`flow/vt_eco.tcl`), and runs the project's own measurements on both final
 databases: starting utilization and scan chains (`scripts/check_floorplan.py`),
 flops behind clock gates (`scripts/gated_share.py`), Vt shares
 (`scripts/vt_share.py`), TT leakage before and after the leakage ECO
@@ -193,11 +189,15 @@ flops behind clock gates (`scripts/gated_share.py`), Vt shares
 skew, insertion delay and the spare flops against their regions
 (`scripts/clock_report.py`), the scan shift simulation of the final netlist
 (`scripts/scan_shift.sh`) and the four-state reset run (`scripts/xcheck.sh`).
-Then the ECO level is built in this tree from the base tree's `srif_vt`
-(`flow/srif_eco.mk`) and judged by `signoff run signoff/srif_eco.toml` and
-the same measurements. Each part is its own make target, and the target fails
-where any part fails. In one build folder without the base tree, `make
-levels` builds and judges `srif` and `srif_vt` from this tree's scripts.
+`signoff run --release` then judges `srif` and `srif_vt` in that tree. Once
+the base tree's `srif_vt` is built, the ECO level is built beside the rest in
+this tree (`flow/srif_eco.mk`), judged by `signoff run signoff/srif_eco.toml
+--release` and measured in the same way, and `make handoff
+HANDOFF_LEVEL=srif_eco` writes and checks its views. Each part is its own make
+target, and the target fails where any part fails. In one build folder
+without the base tree, `make levels` builds and judges `srif` and `srif_vt`
+from this tree's scripts, and the `eco-*` targets build and judge `srif_eco`
+on them.
 
 The back end after the clock tree runs: global route with repair, detailed
 route, the ECO stage (port window and hold by Vt swaps), the hold stage (delay
@@ -212,7 +212,8 @@ make handoff
 ```
 
 This writes the views for chip integration from the final database of one
-level, `srif_vt` unless `HANDOFF_LEVEL` names another, into `build/handoff/`
+level, `srif_vt` unless `HANDOFF_LEVEL` names another (release 1.1 delivers
+`srif_eco`: `make handoff HANDOFF_LEVEL=srif_eco`), into `build/handoff/`
 (GDS, LEF abstract, netlists with and without supplies, setup and hold timing
 models at SS and FF, SPEF, resolved SDCs for `func` and `shift`) and checks
 the models against sign-off's port timing with `scripts/check_views.py`.
