@@ -60,5 +60,6 @@ eco-release: base-vt
 eco-leakage-release: base-build eco-release
 	$(MAKE) $(SRIF_RELEASE_ECO) eco-own-leakage
 
+# The same base-tree inputs as the ECO level's build, so that its stamps stand and nothing of it is made again.
 release-handoff:
-	$(MAKE) HANDOFF_LEVEL=srif_eco handoff
+	$(MAKE) $(SRIF_RELEASE_ECO) HANDOFF_LEVEL=srif_eco handoff
