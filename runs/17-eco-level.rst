@@ -196,4 +196,7 @@ Not run
 
 - ``make signoff`` from a clean checkout. The levels were built stage by
   stage in one build folder.
-- DRC on windows other than sign-off's default draw (96 of 480).
+- DRC on the whole die. Besides the default draw of 96 of the 480 windows,
+  ``signoff run signoff/srif_eco.toml --only drc --seed 11`` and ``--seed
+  12`` each passed on another draw of 96 (18 minutes each at 3 threads). How
+  far the three draws overlap was not measured.

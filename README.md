@@ -43,9 +43,11 @@ signoff` from a clean checkout, and the clock report fails on the spare flops.
   clock-tree stage did not mend it (runs/17-eco-level).
 - `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
   path that had 26.6 ps on the base.
-- Open: release 1.1 built by one `make signoff` (about five hours), the spare
-  flops' clock balance, and DRC on draws other than sign-off's default 96 of
-  480 windows. A mutant that makes the masked level take MASK as it stood
+- DRC on `srif_eco` passes on sign-off's default draw of 96 of its 480
+  windows and on two more draws (`--only drc --seed 11` and `--seed 12`).
+  How far the draws overlap was not measured, so part of the die is unchecked.
+- Open: release 1.1 built by one `make signoff` (about five hours) and the
+  spare flops' clock balance. A mutant that makes the masked level take MASK as it stood
   before the clock edge survives every test, because at the ports it looks
   like a write that lands one cycle later.
 - The block is about twice the 50,000 placed cells of the first plan; the
