@@ -68,7 +68,7 @@ Views
 ``make handoff HANDOFF_LEVEL=srif_eco`` writes the views of release 1.1 into
 ``build/handoff/`` from the final database of ``srif_eco``, and ``make
 signoff`` does the same. Without ``HANDOFF_LEVEL`` the views come from
-``srif_vt``, the level that release 1.0 delivered.
+``srif_vt``, the base without the interrupt mask.
 
 .. list-table::
    :header-rows: 1
