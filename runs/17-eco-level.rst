@@ -187,6 +187,10 @@ placement parasitics (17 findings there before either), did not mend it:
   around them hang on.
 - ``clock_tree_synthesis -balance_levels``: the same 17 findings.
 
+Within 30 um of cluster ``lane0_4`` no free-running net has its driver at all:
+in the lanes the free-running tree ends at the clock gates, and every lane
+register hangs behind one.
+
 The spare flops stay where the tree builder put them. A next pass needs a
 branch of the tree for them that is built with the gated branches around
 them, or a bar for spares that sign-off's timing of an ECO stands in for.
