@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The project's scripts read the flow's home from the environment, also in the base tree's build.
+export FLOW_HOME
 SRIF_BUILD := build/srif
 SRIF_RESULTS := $(SRIF_BUILD)/results/asap7/srif/base
 # AO221x1, AO32x1, OAI22x1 and OA222x2 drew the detailed router's M2 end-of-line markers on the full block (41%,

@@ -9,7 +9,7 @@ SRIF_BASE_BUILD := $(SRIF_BASE)/build
 SRIF_BASE_JOBS := 3
 SRIF_BASE_TARGETS := gds final own-utilization own-gated own-vt own-idle own-clock own-scan own-xcheck \
   vt-gds vt-route-timing build/srif_vt/synth/1_synth.v \
-  vt-own-utilization vt-own-gated vt-own-vt vt-own-leakage vt-own-idle vt-own-clock vt-own-scan
+  vt-own-utilization vt-own-gated vt-own-vt vt-own-leakage vt-own-idle vt-own-clock
 
 # The ECO level's inputs from the base tree
 SRIF_RELEASE_ECO := SRIF_ECO_START=$(SRIF_BASE_BUILD)/srif_vt/final \
@@ -38,9 +38,13 @@ $(SRIF_BASE)/.commit: srif-force
 	  git archive $(SRIF_BASE_COMMIT) | tar -x -C $(SRIF_BASE) && \
 	  echo $(SRIF_BASE_COMMIT) > $@; fi
 
-# The leakage ECO comes first, so that the rest of the base and the ECO level can be built side by side.
+# The leakage ECO comes first, so that the rest of the base and the ECO level can be built side by side. Both
+# levels' scan-shift runs work in one folder (build/dft/shift), so that of srif_vt runs after the others.
 base-build: base-vt
-	$(MAKE) -C $(SRIF_BASE) -j $(SRIF_BASE_JOBS) -k $(SRIF_BASE_TARGETS)
+	status=0; \
+	$(MAKE) -C $(SRIF_BASE) -j $(SRIF_BASE_JOBS) -k $(SRIF_BASE_TARGETS) || status=1; \
+	$(MAKE) -C $(SRIF_BASE) vt-own-scan || status=1; \
+	exit $$status
 
 # Sign-off runs in the base tree, one after the other, on what base-build made.
 base-release: base-build
