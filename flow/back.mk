@@ -20,7 +20,7 @@ SRIF_FINAL := $(SRIF_BUILD)/final
 SRIF_KIT := $(FLOW_HOME)/platforms/asap7
 SRIF_BACK_COMMON := flow/corners.tcl constraints/srif_common.sdc constraints/srif_func.sdc
 
-.PHONY: cts route eco hold final gds route-timing srif-routed-picture
+.PHONY: cts route eco hold final gds route-timing srif-routed-picture tree-clock
 
 cts: $(SRIF_BUILD)/cts.odb
 route: $(SRIF_BUILD)/route.odb
@@ -55,7 +55,7 @@ define srif_back_stage
 $(1): $(SRIF_BUILD)/$(2).sha
 	@echo "$(2), log in $(SRIF_BUILD)/logs/$(2).log"
 	@$(call SRIF_BACK_OPENROAD,$(2)) $(3) > $(SRIF_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(SRIF_BUILD)/logs/$(2).log; exit 1; }
-	@grep -h "^\(port window\|SRAM\|tree built\|legalized\|setup repaired\|hold repaired\|final\|global route\|repaired at\|routed\|eco\|functional mode\|shift-mode\)" \
+	@grep -h "^\(port window\|SRAM\|spare\|tree built\|legalized\|setup repaired\|hold repaired\|final\|global route\|repaired at\|routed\|eco\|functional mode\|shift-mode\)" \
 	  $(SRIF_BUILD)/logs/$(2).log || true
 endef
 $(eval $(call srif_back_stage,$(SRIF_BUILD)/cts.odb,cts,flow/cts.tcl))
@@ -136,6 +136,11 @@ own-vt: $(SRIF_FINAL)/final.odb
 
 own-idle: $(SRIF_FINAL)/final.odb route-timing
 	python3 scripts/idle_ratio.py $< --spef $(SRIF_FINAL)/srif_func.spef --threads 4
+
+# The tree stage judged on global-route wires (runs/18-spare-clock-chains). A trial target; no stage reads it.
+tree-clock: $(SRIF_BUILD)/cts.odb
+	$(call SRIF_BACK_OPENROAD,cts) flow/tree_grt.tcl > $(SRIF_BUILD)/logs/tree_grt.log 2>&1
+	python3 scripts/clock_report.py $< --spef $(SRIF_BUILD)/reports/tree_grt_slow.spef
 
 own-clock: $(SRIF_FINAL)/final.odb route-timing
 	python3 scripts/clock_report.py $< --spef $(SRIF_FINAL)/srif_func.spef

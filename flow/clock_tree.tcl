@@ -476,3 +476,442 @@ proc split_far_leaves {root reach} {
   }
   return [format "split leaves: %s, %d leaf drivers copied, farthest register of a copied leaf %.1f um" $root $split $worst]
 }
+
+# SPARE FLOP CLOCKS
+# Hung on the free-running root before the tree was built, the spare flops got leaves of their own from the
+# builder: chains of LVT delay buffers that met the gated registers around them at the slow corner but reached them
+# up to 47 ps late at the fast one on the routed block, since those registers' paths run through RVT clock gates and
+# heavily loaded buffers, whose delay falls further from SS to FF. So the spare flops come off the root before the
+# tree is built, as the SRAMs do, and each cluster's two flops are hung afterwards on a chain of BUFx2 from a
+# free-running net: a tap, a chain length and a Vt for each buffer that bring the cluster inside the arrivals of
+# its clock's registers within 30 um (the clock report's region) at both corners, with the fewest buffers. Buffers
+# of RVT add more delay at SS for the same at FF. The delays are estimated, then corrected from the timer over
+# eight rounds.
+set spare_palette {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# Spare flops come off their clock net. Returns one entry per cluster: its name, its clock root and its flops.
+# Pins are kept as instance and pin names and looked up when needed.
+proc spare_ref {iterm} {
+  return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+proc spare_pin {ref} {
+  lassign $ref inst pin
+  return [[[ord::get_db_block] findInst $inst] findITerm $pin]
+}
+
+proc spare_clock_pins {flops} {
+  return [lmap flop $flops {spare_pin [list $flop CLK]}]
+}
+
+proc take_off_spare_clocks {} {
+  set block [ord::get_db_block]
+  set clusters [dict create]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.+)_flop_\d+$} [$inst getName] -> cluster]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+    # the root: walk up through buffers and gates to the net that no cell drives
+    for {set depth 0} {[$net getFirstOutput] ne "NULL" && $depth < 64} {incr depth} {
+      set net [[driver_input $net] getNet]
+    }
+    dict set roots $cluster [$net getName]
+    dict lappend clusters $cluster [$inst getName]
+    $pin disconnect
+  }
+  set entries {}
+  dict for {cluster flops} $clusters {
+    lappend entries [list $cluster [dict get $roots $cluster] $flops]
+  }
+  return $entries
+}
+
+# A chain of buffers from a tap to a cluster's clock pins, spread evenly along a path between them (a list of
+# points): the first one beside the tap, so that the tapped net takes one pin and no wire (long chain wires on a
+# few tapped nets made the register bridge's clock 27 ps later), the last one beside the cluster. A single buffer
+# stands beside the cluster. An earlier chain of the cluster goes first.
+proc spare_chain_build {cluster flops tap path cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pins [spare_clock_pins $flops]
+  foreach pin $pins { if {[$pin getNet] ne "NULL"} { $pin disconnect } }
+  for {set i 0} {[set old [$block findInst spareclk_${cluster}_$i]] ne "NULL"} {incr i} {
+    set net [[$old findITerm Y] getNet]
+    foreach iterm [$old getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    odb::dbInst_destroy $old
+  }
+  set driving [[spare_pin $tap] getNet]
+  set made {}
+  set count [llength $cells]
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [odb::dbInst_create $block [$db findMaster [lindex $cells $i]] spareclk_${cluster}_$i]
+    set net [odb::dbNet_create $block spareclk_${cluster}_${i}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driving
+    [$inst findITerm Y] connect $net
+    lassign [spare_path_point $path [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]] px py
+    $inst setLocation [expr {round($px)}] [expr {round($py)}]
+    $inst setPlacementStatus PLACED
+    set driving $net
+    lappend made [$inst getName]
+  }
+  foreach pin [spare_clock_pins $flops] { $pin connect $driving }
+  return $made
+}
+
+# Chains as multisets of the palette, in the palette's order
+proc spare_combos {palette longest} {
+  set combos {{}}
+  set all {}
+  for {set size 1} {$size <= $longest} {incr size} {
+    set next {}
+    foreach combo $combos {
+      set start [expr {[llength $combo] ? [lsearch $palette [lindex $combo end]] : 0}]
+      for {set i $start} {$i < [llength $palette]} {incr i} { lappend next [concat $combo [list [lindex $palette $i]]] }
+    }
+    set combos $next
+    set all [concat $all $combos]
+  }
+  return $all
+}
+
+# Point at a fraction of a path's length
+proc spare_path_point {path fraction} {
+  set length 0.0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] ax ay
+    lassign [lindex $path $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  set want [expr {$fraction * $length}]
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] ax ay
+    lassign [lindex $path $i] bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$want <= $step && $step > 0} {
+      set t [expr {$want / $step}]
+      return [list [expr {$ax + ($bx - $ax) * $t}] [expr {$ay + ($by - $ay) * $t}]]
+    }
+    set want [expr {$want - $step}]
+  }
+  return [lindex $path end]
+}
+
+# A path from a tap to a cluster that crosses no SRAM: straight, or along x then y, or along y then x; or "".
+proc spare_path {tx ty x y} {
+  global spare_macros
+  foreach path [list [list [list $tx $ty] [list $x $y]] [list [list $tx $ty] [list $x $ty] [list $x $y]] \
+    [list [list $tx $ty] [list $tx $y] [list $x $y]]] {
+    set clear 1
+    for {set k 1} {$k < 60 && $clear} {incr k} {
+      lassign [spare_path_point $path [expr {$k / 60.0}]] px py
+      foreach box $spare_macros {
+        lassign $box a b c d
+        if {$px > $a && $px < $c && $py > $b && $py < $d} { set clear 0; break }
+      }
+    }
+    if {$clear} { return $path }
+  }
+  return ""
+}
+
+proc spare_region {item} {
+  set lo {1e9 1e9}
+  set hi {-1e9 -1e9}
+  set pins [lmap ref [dict get $item region] {spare_pin $ref}]
+  foreach pin $pins {
+    lassign [arrival $pin] s f
+    set lo [list [expr {min([lindex $lo 0], $s)}] [expr {min([lindex $lo 1], $f)}]]
+    set hi [list [expr {max([lindex $hi 0], $s)}] [expr {max([lindex $hi 1], $f)}]]
+  }
+  dict set item lo $lo
+  dict set item hi $hi
+  dict set item target [mean_arrival $pins]
+  return $item
+}
+
+# The shortest chain whose estimate lies inside a window of the region's arrivals at both corners; among those, the
+# one nearest the region's mean. A chain has a buffer at least every 30 um.
+proc spare_best_combo {combos model scale start item} {
+  global spare_wire
+  lassign $start fs ff
+  lassign $scale ks kf
+  lassign [dict get $item lo] ls lf
+  lassign [dict get $item hi] hs hf
+  lassign [dict get $item target] ts tf
+  # the window: a quarter of the region's spread in from either end, at most 8 ps
+  set ms [expr {min(8.0, 0.25 * ($hs - $ls))}]
+  set mf [expr {min(8.0, 0.25 * ($hf - $lf))}]
+  set ls [expr {$ls + $ms}]
+  set hs [expr {$hs - $ms}]
+  set lf [expr {$lf + $mf}]
+  set hf [expr {$hf - $mf}]
+  set distance [dict get $item distance]
+  set best ""
+  foreach combo $combos {
+    set count [llength $combo]
+    set spans [expr {max(1, $count - 1)}]
+    if {$spans < $distance / 30.0} continue
+    # wire as spans of d/spans, each k (d/spans)^2
+    set es [expr {[lindex $spare_wire 0] * $distance * $distance / $spans}]
+    set ef [expr {[lindex $spare_wire 1] * $distance * $distance / $spans}]
+    foreach type $combo {
+      lassign [dict get $model $type] ds df
+      set es [expr {$es + $ds}]
+      set ef [expr {$ef + $df}]
+    }
+    set es [expr {$fs + $ks * $es}]
+    set ef [expr {$ff + $kf * $ef}]
+    set outside [expr {max(0.0, $ls - $es, $es - $hs, $lf - $ef, $ef - $hf)}]
+    set cost [expr {$outside + 0.4 * [llength $combo] + 0.01 * max(abs($es - $ts), abs($ef - $tf))}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $combo
+      set best_cost $cost
+      set best_estimate [list $es $ef]
+    }
+  }
+  return [list $best $best_estimate $best_cost]
+}
+
+# Net of a pin reference, and how many clusters of a list hang on a net. Each further chain on a net costs 2 ps in
+# the choice of taps: five chains on the net of the output register bank's clock gate made its port registers 7 ps
+# later.
+proc spare_net {ref} {
+  return [[spare_pin $ref] getNet]
+}
+
+proc spare_tapped {items net} {
+  set count 0
+  foreach item $items {
+    if {[spare_net [dict get $item tap]] eq $net} { incr count }
+  }
+  return $count
+}
+
+proc hang_spares {entries reach} {
+  global spare_palette spare_macros spare_wire
+  set block [ord::get_db_block]
+  # 0.5 r c for the M5 clock wire, per um2, until the chains are measured
+  set spare_wire {0.0019 0.0019}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spare_macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend spare_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set roots {}
+  foreach entry $entries { dict set roots [lindex $entry 1] 1 }
+  set registers [dict create]
+  set taps [dict create]
+  foreach root [dict keys $roots] {
+    set net [[$block findBTerm $root] getNet]
+    set pins {}
+    foreach n [tree_nets $net 1] { set pins [concat $pins [register_clock_pins $n]] }
+    dict set registers $root [lmap pin $pins {spare_ref $pin}]
+    set list {}
+    foreach n [tree_nets $net 0] {
+      foreach iterm [$n getITerms] { lappend list [spare_ref $iterm] }
+    }
+    dict set taps $root $list
+  }
+  estimate_parasitics -placement
+
+  # A first model of a stage (ps at SS and FF), corrected from the timer after each round
+  set model [dict create BUFx2_ASAP7_75t_SL {21.0 10.7} BUFx2_ASAP7_75t_L {20.5 10.0} BUFx2_ASAP7_75t_R {25.0 11.0}]
+  set combos [spare_combos $spare_palette 16]
+
+  set state {}
+  foreach entry $entries {
+    lassign $entry cluster root flops
+    set first [lindex [spare_clock_pins $flops] 0]
+    lassign [$first getAvgXY] -> x y
+    set region {}
+    foreach ref [dict get $registers $root] { if {[distance [spare_pin $ref] $first] <= 30.0} { lappend region $ref } }
+    if {[llength $region] < 5} { error "$cluster: [llength $region] registers of $root within 30 um" }
+    set item [spare_region [dict create cluster $cluster flops $flops region $region]]
+    # per net, its pin nearest to the cluster that a straight chain reaches without crossing an SRAM
+    set nearest [dict create]
+    foreach tap [dict get $taps $root] {
+      set pin [spare_pin $tap]
+      set d [distance $pin $first]
+      if {$d > $reach} continue
+      set key [[$pin getNet] getName]
+      if {[dict exists $nearest $key] && $d >= [lindex [dict get $nearest $key] 1]} continue
+      lassign [$pin getAvgXY] -> tx ty
+      set path [spare_path $tx $ty $x $y]
+      if {$path eq ""} continue
+      dict set nearest $key [list $tap $d $path]
+    }
+    if {![dict size $nearest]} { error "$cluster: no free-running net of $root within $reach um" }
+    set cands [lrange [lsort -real -index 1 [dict values $nearest]] 0 39]
+    set best ""
+    foreach cand $cands {
+      lassign $cand tap d path
+      dict set item distance $d
+      set start [arrival [spare_pin $tap]]
+      lassign [spare_best_combo $combos $model {1.0 1.0} $start $item] combo estimate cost
+      set cost [expr {$cost + 0.05 * $d + 2.0 * [spare_tapped $state [spare_net $tap]]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $tap $combo $d $path]
+        set best_cost $cost
+      }
+    }
+    lassign $best tap combo d path
+    dict set item cands $cands
+    dict set item tap $tap
+    dict set item path $path
+    dict set item distance $d
+    dict set item chain $combo
+    dict set item cells [spare_chain_build $cluster $flops $tap $path $combo]
+    lappend state $item
+  }
+
+  # Eight rounds, the last only measuring; taps may change in the first four. Each cluster ends on the chain
+  # that came closest.
+  set rounds 8
+  for {set round 0} {$round <= $rounds} {incr round} {
+    if {$round == $rounds} {
+      set next {}
+      set rebuilt 0
+      foreach item $state {
+        set kept [dict get $item best]
+        if {[dict get $kept chain] ne [dict get $item chain] || [dict get $kept tap] ne [dict get $item tap]} {
+          foreach key {tap path distance chain} { dict set item $key [dict get $kept $key] }
+          dict set item cells [spare_chain_build [dict get $item cluster] [dict get $item flops] [dict get $item tap] \
+            [dict get $item path] [dict get $item chain]]
+          incr rebuilt
+        }
+        lappend next $item
+      }
+      set state $next
+      puts "spare clocks: $rebuilt clusters back on their closest chain"
+    }
+    estimate_parasitics -placement
+    set stages [dict create]
+    set next {}
+    set worst 0.0
+    set buffers 0
+    foreach item $state {
+      set item [spare_region $item]
+      set cells [lmap name [dict get $item cells] {$block findInst $name}]
+      set inputs [lmap cell $cells {$cell findITerm A}]
+      lappend inputs [lindex [spare_clock_pins [dict get $item flops]] 0]
+      set start [arrival [spare_pin [dict get $item tap]]]
+      dict set item start $start
+      set got [arrival [lindex $inputs end]]
+      dict set item got $got
+      for {set i 0} {$i < [llength $cells]} {incr i} {
+        dict lappend stages [[[lindex $cells $i] getMaster] getName] \
+          [pair_minus [arrival [lindex $inputs [expr {$i + 1}]]] [arrival [lindex $inputs $i]]]
+      }
+      lassign $got gs gf
+      lassign [dict get $item lo] ls lf
+      lassign [dict get $item hi] hs hf
+      set outside [expr {max(0.0, $ls - $gs, $gs - $hs, $lf - $gf, $gf - $hf)}]
+      set worst [expr {max($worst, $outside)}]
+      incr buffers [llength $cells]
+      if {![dict exists $item best] || $outside <= [dict get $item best outside]} {
+        dict set item best [dict create outside $outside tap [dict get $item tap] path [dict get $item path] \
+          distance [dict get $item distance] chain [dict get $item chain]]
+      }
+      lappend next $item
+    }
+    set state $next
+    puts [format "spare clocks, round %d: at most %.1f ps outside the region's arrivals, %d buffers" $round $worst $buffers]
+    if {$round == $rounds} break
+    if {$round == $rounds - 1} continue
+    dict for {type list} $stages {
+      set mid [expr {[llength $list] / 2}]
+      dict set model $type [list [lindex [lsort -real [lmap p $list {lindex $p 0}]] $mid] \
+        [lindex [lsort -real [lmap p $list {lindex $p 1}]] $mid]]
+    }
+    # the wire coefficient: what the chains took beyond their stages, over d^2/spans, for chains with long spans
+    set ks {}
+    set kf {}
+    foreach item $state {
+      set d [dict get $item distance]
+      set n [expr {max(1, [llength [dict get $item chain]] - 1)}]
+      if {$d / $n < 10.0} continue
+      lassign [pair_minus [dict get $item got] [dict get $item start]] ts tf
+      foreach type [dict get $item chain] {
+        set ts [expr {$ts - [lindex [dict get $model $type] 0]}]
+        set tf [expr {$tf - [lindex [dict get $model $type] 1]}]
+      }
+      lappend ks [expr {$ts * $n / $d / $d}]
+      lappend kf [expr {$tf * $n / $d / $d}]
+    }
+    if {[llength $ks] >= 5} {
+      set mid [expr {[llength $ks] / 2}]
+      set spare_wire [list [expr {max(0.0, [lindex [lsort -real $ks] $mid])}] [expr {max(0.0, [lindex [lsort -real $kf] $mid])}]]
+    }
+    puts [format "spare clocks: wire %.4f and %.4f ps/um2 at SS and FF" {*}$spare_wire]
+    # per cluster, what its chain took against the model, as a scale
+    set next {}
+    foreach item $state {
+      set d [dict get $item distance]
+      set spans [expr {max(1, [llength [dict get $item chain]] - 1)}]
+      set ms [expr {[lindex $spare_wire 0] * $d * $d / $spans}]
+      set mf [expr {[lindex $spare_wire 1] * $d * $d / $spans}]
+      foreach type [dict get $item chain] {
+        set ms [expr {$ms + [lindex [dict get $model $type] 0]}]
+        set mf [expr {$mf + [lindex [dict get $model $type] 1]}]
+      }
+      lassign [pair_minus [dict get $item got] [dict get $item start]] ts tf
+      set scale [list [expr {$ts / $ms}] [expr {$tf / $mf}]]
+      lassign [spare_best_combo $combos $model $scale [dict get $item start] $item] combo estimate cost
+      # A cluster that its tap cannot bring inside tries the other taps again, on the model alone
+      if {$round < 4 && $cost - 0.4 * [llength $combo] > 5.0} {
+        set here [dict get $item distance]
+        foreach cand [dict get $item cands] {
+          lassign $cand tap d path
+          if {$tap eq [dict get $item tap]} continue
+          dict set item distance $d
+          lassign [spare_best_combo $combos $model {1.0 1.0} [arrival [spare_pin $tap]] $item] other - other_cost
+          set other_cost [expr {$other_cost + 0.05 * $d + 2.0 * [spare_tapped $state [spare_net $tap]]}]
+          if {$other_cost < $cost - 2.0} {
+            set cost $other_cost
+            set combo $other
+            set here $d
+            dict set item tap $tap
+            dict set item path $path
+          }
+        }
+        dict set item distance $here
+        dict set item chain ""
+      }
+      if {$combo ne [dict get $item chain]} {
+        dict set item chain $combo
+        dict set item cells [spare_chain_build [dict get $item cluster] [dict get $item flops] [dict get $item tap] \
+          [dict get $item path] $combo]
+      }
+      lappend next $item
+    }
+    set state $next
+  }
+
+  set lines {}
+  set count 0
+  foreach item $state {
+    set chain [dict get $item chain]
+    incr count [llength $chain]
+    set mix {}
+    foreach type $spare_palette {
+      set n [llength [lsearch -all $chain $type]]
+      if {$n} { lappend mix "$n [string map {_ASAP7_75t_ _} $type]" }
+    }
+    lassign [dict get $item got] s f
+    lassign [dict get $item target] ts tf
+    lassign [dict get $item lo] ls lf
+    lassign [dict get $item hi] hs hf
+    lappend lines [format "%s: %s from %s (%.0f um), %.1f ps (region %.1f to %.1f, mean %.1f) at SS, %.1f (%.1f to %.1f, mean %.1f) at FF" \
+      [dict get $item cluster] [join $mix {, }] [lindex [dict get $item tap] 0] [dict get $item distance] \
+      $s $ls $hs $ts $f $lf $hf $tf]
+  }
+  lappend lines "spare clocks: [llength $state] clusters, $count buffers"
+  return $lines
+}

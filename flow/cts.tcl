@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "SRAM clock pins taken off: [llength $srams]"
+# The spare flops come off too, and are hung on chains of their own once the tree is built (flow/clock_tree.tcl).
+set spare_entries [take_off_spare_clocks]
+puts "spare flop clusters taken off: [llength $spare_entries]"
 
 # CLOCK TREE
 # Clock gates are sinks of the tree above them. The builder groups them like macros, by 4 within 168 um unless
@@ -65,6 +68,14 @@ puts [check_port_window clk $port_registers 62.5]
 foreach line [hang_srams $srams 150.0] {
   puts $line
 }
+
+# SPARE FLOP CLOCKS ON
+# A tap up to 160 um away: in lane 3, the nearest free-running net early enough lies 130 um from two clusters.
+foreach line [hang_spares $spare_entries 160.0] {
+  puts $line
+}
+estimate_parasitics -placement
+puts [check_port_window clk $port_registers 62.5]
 
 # SCAN ORDER
 source flow/scan_reorder.tcl

@@ -193,3 +193,12 @@ committed.
      - 0
      - 0 markers on changed nets after three rounds; sign-off routing, DRC, LVS and frozen pass
      - 16,089
+   * - 18-spare-clock-chains
+     - working tree of this commit, scratch folder
+     - tree stage from the sixth pass's placement, spare flops on buffer chains, global route
+     - +65.3 (placement)
+     - 0
+     - +9.7 (placement)
+     - 0
+     - not run
+     - not measured
