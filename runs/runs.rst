@@ -202,3 +202,12 @@ committed.
      - 0
      - not run
      - not measured
+   * - 19-release-build
+     - 97c2b5b, then 94e2180 and 7fd47b9 in the same folder
+     - make signoff from a clean clone: base tree to GDS, leakage ECO, ECO level, sign-off runs, hand-off views
+     - +47.9 (srif, extracted); +3.7 (srif_eco)
+     - 0
+     - +7.6 (srif, extracted)
+     - 0
+     - 0 router violations; sign-off routing, DRC, LVS (and frozen on srif_eco) pass
+     - 16,089

@@ -23,33 +23,53 @@ the routed wires of the whole block beside one lane's SRAM pins.
 
 ## Status
 
-Release 1.1 is built and judged level by level, and all three levels pass
-sign-off with the release bars. It has not yet been built by one `make
-signoff` from a clean checkout, and the clock report fails on the spare flops.
+Release 1.1's three levels pass sign-off with the release bars. They were
+built twice: level by level (runs/17-eco-level), and from a clean clone by
+`make signoff`, which did not run through in one invocation. The clock
+report fails on the spare flops of all three levels.
 
-- `srif` and `srif_vt` are the sixth pass (runs/15-sixth-pass). `signoff run
-  --release` gives SIGNOFF PASS on both (29 and 30 checks), with the bench of
-  commit 93110d4.
-- `srif_eco` is the ECO level on the sixth pass's `srif_vt` (runs/17-eco-level):
-  24 spare gates and 2 spare flops carry IRQ_MASK, 47 nets were routed again
-  and every other net kept its wiring. `signoff run --release` gives SIGNOFF
-  PASS (30 checks), and `frozen` passes with the base layers kept: no cell
-  added, removed, resized or moved. `make handoff HANDOFF_LEVEL=srif_eco`
-  built its views and `check_views` passed.
+- `srif` and `srif_vt` are the sixth pass (runs/15-sixth-pass) and `srif_eco`
+  the ECO level on its `srif_vt` (runs/17-eco-level): 24 spare gates and 2
+  spare flops carry IRQ_MASK, 47 nets were routed again and every other net
+  kept its wiring. In the level-by-level build, `signoff run --release` gave
+  SIGNOFF PASS on `srif` (29 checks), `srif_vt` (30) and `srif_eco` (30),
+  and `frozen` passes on `srif_eco` with the base layers kept: no cell added,
+  removed, resized or moved. `make handoff HANDOFF_LEVEL=srif_eco` built its
+  views and `check_views` passed.
+- Clean clone: `make signoff` from a clean clone of commit 97c2b5b into an
+  empty build folder built every stage of the base tree and of the ECO level
+  (runs/19-release-build). The databases equal those of the level-by-level
+  build: sign-off's 103 figures of `srif` and 108 each of `srif_vt` and
+  `srif_eco` are the same to the last digit but the RTL simulation's run
+  time. Three defects of the release target stopped parts of it. Each was
+  fixed, and `make signoff` was invoked again in the same folder from the
+  fixing commit (94e2180, then 7fd47b9), whose stage stamps rebuilt nothing.
+  In the last invocation `srif` gave SIGNOFF PASS with `--release`, and the
+  views were written and checked. The sign-off runs of `srif_vt` and
+  `srif_eco` were killed when the machine ran out of memory, and were run
+  again by hand in the same folder: both SIGNOFF PASS with `--release` (29
+  checks each; the lock check is not applicable outside the project folder).
+- `make signoff` now runs in phases of at most two heavy jobs (commit
+  f174be7). That version has not been run end to end.
 - Every project script passes on the three final databases but the clock
   report. It compares each spare flop's clock arrival with the registers
   around it, and finds up to 45.6 ps outside its region's arrivals at FF
-  against its bar of 10 ps (28 findings on each level). Two tries at the
-  clock-tree stage did not mend it (runs/17-eco-level).
+  against its bar of 10 ps (28 findings on each level). A third attempt
+  (runs/18-spare-clock-chains) is in this tree's clock-tree stage: the spare
+  flops hang on buffer chains of their own. On the sixth pass's placement,
+  judged on global-route wires, it leaves one finding (cluster `lane0_0`,
+  15.5 ps at SS) against 22 for the sixth pass's tree. It needs a new base
+  pass, which was not run, and release 1.1's base is built without it.
 - `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
   path that had 26.6 ps on the base.
 - DRC on `srif_eco` passes on sign-off's default draw of 96 of its 480
   windows and on two more draws (`--only drc --seed 11` and `--seed 12`).
   How far the draws overlap was not measured, so part of the die is unchecked.
-- Open: release 1.1 built by one `make signoff` (about five hours) and the
-  spare flops' clock balance. A mutant that makes the masked level take MASK as it stood
-  before the clock edge survives every test, because at the ports it looks
-  like a write that lands one cycle later.
+- A mutant that makes the masked level take MASK as it stood before the
+  clock edge survives every test, because at the ports it looks like a write
+  that lands one cycle later.
+- Open: release 1.1 built by one `make signoff` in one invocation, and the
+  spare flops' clock balance on a routed base.
 - The block is about twice the 50,000 placed cells of the first plan; the
   specification's size section gives the reasons and is now the plan.
 
@@ -82,6 +102,14 @@ figures here come from the level-by-level build:
 - `make handoff HANDOFF_LEVEL=srif_eco`: the views of `srif_eco` and
   `check_views` PASS. Every port's model slack lies 1.0 to 6.6 ps below
   sign-off's.
+
+The clean-clone build of runs/19-release-build made the same databases from
+commit 97c2b5b, with the release target fixed on the way (commits 94e2180
+and 7fd47b9), and gave the same figures: `srif` SIGNOFF PASS with
+`--release` inside `make signoff`, `srif_vt` and `srif_eco` SIGNOFF PASS
+with `--release` by hand after their runs in `make signoff` were killed for
+lack of memory, every project script as in the table below (the ECO level's
+leakage by hand too), and `check_views` PASS.
 
 ## Release 1.0
 
@@ -156,7 +184,7 @@ to 7.5 ps on extracted wires, since sign-off read the last misses up to
 
 The project needs the installed tools and nothing it fetches: `signoff`
 (the sign-off command, version 1.6d), OpenROAD, OpenROAD-flow-scripts at
-`$FLOW_HOME` with its ASAP7 platform, Yosys with read_slang, Verilator,
+`$FLOW_HOME` (by default /opt/orfs/flow) with its ASAP7 platform, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout, Python 3 with numpy and pytest. `.ci/run` installs
 pytest.
 
@@ -192,16 +220,25 @@ skew, insertion delay and the spare flops against their regions
 (`scripts/clock_report.py`), the scan shift simulation of the final netlist
 (`scripts/scan_shift.sh`) and the four-state reset run (`scripts/xcheck.sh`).
 `signoff run --release` then judges `srif` and `srif_vt` in that tree. Once
-the base tree's `srif_vt` is built, the ECO level is built beside the rest in
-this tree (`flow/srif_eco.mk`), judged by `signoff run signoff/srif_eco.toml
---release` and measured in the same way, and `make handoff
-HANDOFF_LEVEL=srif_eco` writes and checks its views. Each part is its own make
-target, and the target fails where any part fails. In one build folder
+the base tree's `srif_vt` is built, the ECO level is built in this tree
+(`flow/srif_eco.mk`), judged by `signoff run signoff/srif_eco.toml --release`
+and measured in the same way, and `make handoff HANDOFF_LEVEL=srif_eco`
+writes and checks its views. A sign-off run takes up to 17 GB, so the target
+runs in phases of at most two heavy jobs: the base tree to its leakage ECO;
+the base GDS and timing beside the ECO patch; the ECO level's sign-off run
+beside the base measurements; both base sign-off runs; the ECO measurements
+beside the views. A failed measurement holds back no sign-off run. Each part
+is its own make target, and the target fails where any part fails. This
+phased version (commit f174be7) has not yet been run end to end
+(runs/19-release-build). In one build folder
 without the base tree, `make levels` builds and judges `srif` and `srif_vt`
 from this tree's scripts, and the `eco-*` targets build and judge `srif_eco`
 on them.
 
-The back end after the clock tree runs: global route with repair, detailed
+The clock-tree stage of this tree hangs the spare flops on buffer chains of
+their own (runs/18-spare-clock-chains); the base of release 1.1 predates it.
+`make tree-clock` judges the tree on global-route wires with the clock
+report. The back end after the clock tree runs: global route with repair, detailed
 route, the ECO stage (port window and hold by Vt swaps), the hold stage (delay
 cells where hold is still under 7.5 ps, routed with every other wire held), the
 finish stage, routed timing and the GDS. Detailed routing takes most of the
