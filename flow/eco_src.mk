@@ -4,7 +4,7 @@ SRIF_ECO_SRC := build/srif_eco/src
 SRIF_ECO_PATCH := eco/irq_mask.patch
 SRIF_ECO_INPUTS = $(sort $(shell find rtl tb -type f)) $(SRIF_ECO_PATCH)
 
-.PHONY: eco-src eco-bench srif-eco-force
+.PHONY: eco-src eco-bench eco-own-xcheck srif-eco-force
 srif-eco-force:
 
 eco-src: $(SRIF_ECO_SRC)/patched.sha
@@ -39,3 +39,9 @@ SRIF_ECO_CORES ?= 4
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/srif_eco.toml -j $(SRIF_ECO_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco_bench
+
+# FOUR-STATE RESET RUN
+# The short four-state simulation of scripts/xcheck.sh on the patched RTL, in a folder of its own. It is one of the
+# ECO level's own measurements (flow/srif_eco.mk) and runs in make ci.
+eco-own-xcheck: eco-src
+	XCHECK_RTL=$(SRIF_ECO_SRC)/rtl XCHECK_OUT=build/srif_eco/xcheck bash scripts/xcheck.sh

@@ -92,7 +92,8 @@ $(SRIF_ECO_FINAL)/final.gds: $(SRIF_ECO_BUILD)/eco_gds.sha
 	  || { tail -30 $(SRIF_ECO_BUILD)/logs/gds.log; exit 1; }
 
 # SIGN-OFF
-SRIF_ECO_OWN := eco-own-utilization eco-own-gated eco-own-vt eco-own-leakage eco-own-idle eco-own-clock eco-own-scan
+SRIF_ECO_OWN := eco-own-utilization eco-own-gated eco-own-vt eco-own-leakage eco-own-idle eco-own-clock eco-own-scan \
+  eco-own-xcheck
 .PHONY: $(SRIF_ECO_OWN)
 
 eco-signoff:
@@ -118,8 +119,10 @@ eco-own-leakage: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef
 	  --before-spef $(SRIF_ECO_START)/srif_func.spef --activity $(SRIF_ECO_START_ACTIVITY) \
 	  --work build/power/leakage_eco --threads 4
 
-eco-own-idle: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef
-	python3 scripts/idle_ratio.py $< --spef $(SRIF_ECO_FINAL)/srif_func.spef --work build/power/idle_ratio_eco --threads 4
+# The windows come from the patched RTL's workload run, and the netlist runs under the patched bench.
+eco-own-idle: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef eco-src
+	python3 scripts/idle_ratio.py $< --spef $(SRIF_ECO_FINAL)/srif_func.spef --sources $(SRIF_ECO_SRC) \
+	  --work build/power/idle_ratio_eco --threads 4
 
 eco-own-clock: $(SRIF_ECO_FINAL)/final.odb $(SRIF_ECO_FINAL)/srif_func.spef
 	python3 scripts/clock_report.py $< --spef $(SRIF_ECO_FINAL)/srif_func.spef

@@ -10,6 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The folder that holds the RTL and bench (rtl/, tb/): the project's own, or a patched copy (--sources)
+SOURCES = ROOT
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 STDCELL_MODELS = os.path.join(KIT, "verilog", "stdcell")
 COMBINATIONAL = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -60,8 +62,8 @@ def run(command, log, timeout, cwd=ROOT, env=None):
 
 def bench_sources(project):
     bench = project["bench"]
-    sources = [os.path.join(ROOT, path) for path in bench["files"]]
-    includes = [f"-I{os.path.join(ROOT, path)}" for path in project.get("inc", []) + bench.get("inc", [])]
+    sources = [os.path.join(SOURCES, path) for path in bench["files"]]
+    includes = [f"-I{os.path.join(SOURCES, path)}" for path in project.get("inc", []) + bench.get("inc", [])]
     return sources, includes
 
 
@@ -85,9 +87,9 @@ def rtl_windows(project, work, threads, plusargs):
     rtl = os.path.join(work, "rtl")
     os.makedirs(rtl, exist_ok=True)
     sources, includes = bench_sources(project)
-    models = sorted(os.path.join(ROOT, "tb", "models", name) for name in os.listdir(os.path.join(ROOT, "tb", "models")))
+    models = sorted(os.path.join(SOURCES, "tb", "models", name) for name in os.listdir(os.path.join(SOURCES, "tb", "models")))
     command = verilator_common(project, threads) + ["--binary", "--Mdir", os.path.join(rtl, "obj"), "-o", "simv"]
-    command += includes + [os.path.join(ROOT, path) for path in project["files"]] + models + sources
+    command += includes + [os.path.join(SOURCES, path) for path in project["files"]] + models + sources
     status, _, seconds = run(command, os.path.join(rtl, "build.log"), 1800)
     if status != 0:
         fail(f"the RTL testbench did not build, see {rtl}/build.log")
@@ -160,8 +162,8 @@ def cell_models(netlist, work):
             defined |= set(re.findall(r"^module\s+(\w+)", variant, re.M))
 
     own = {}
-    for path in os.listdir(os.path.join(ROOT, "tb", "models")):
-        with open(os.path.join(ROOT, "tb", "models", path)) as handle:
+    for path in os.listdir(os.path.join(SOURCES, "tb", "models")):
+        with open(os.path.join(SOURCES, "tb", "models", path)) as handle:
             text = handle.read()
         for module in re.findall(r"^module\s+(\w+)", text, re.M):
             own[module] = text
@@ -187,7 +189,7 @@ def cell_models(netlist, work):
         handle.write("\n".join(generated))
 
     files = [os.path.join(models, name) for name in sorted(os.listdir(models))]
-    files += [os.path.join(ROOT, "tb", "models", name) for name in sorted(os.listdir(os.path.join(ROOT, "tb", "models")))]
+    files += [os.path.join(SOURCES, "tb", "models", name) for name in sorted(os.listdir(os.path.join(SOURCES, "tb", "models")))]
     return files, len(used)
 
 
@@ -337,6 +339,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="longest netlist run in seconds")
     parser.add_argument("--windows", help="NAME:START:END,... in ns instead of the RTL run's")
+    parser.add_argument("--sources", help="a folder with the design's rtl/ and tb/ in place of the project's, "
+                        "such as the ECO level's patched copy")
     args = parser.parse_args()
 
     for tool in ("verilator", "openroad"):
@@ -346,6 +350,12 @@ def main():
         fail(f"{args.design} is neither a netlist nor a database")
     if args.spef and not os.path.isfile(args.spef):
         fail(f"{args.spef} does not exist")
+    if args.sources:
+        global SOURCES
+        SOURCES = os.path.abspath(args.sources)
+        for folder in ("rtl", "tb", os.path.join("tb", "models")):
+            if not os.path.isdir(os.path.join(SOURCES, folder)):
+                fail(f"--sources {args.sources} has no {folder}/")
     with open(os.path.join(ROOT, "design.json")) as handle:
         project = json.load(handle)
     work = os.path.abspath(args.work)
@@ -377,6 +387,7 @@ def main():
 
     # REPORT
     print(f"design {args.design}")
+    print("RTL and bench: " + (os.path.relpath(SOURCES, ROOT) if SOURCES != ROOT else "rtl/ and tb/"))
     print(f"parasitics: {results['busy'][1]}")
     print(f"{'window':8} {'from ns':>9} {'to ns':>9} {'seq mW':>9} {'comb mW':>9} {'clock mW':>9} "
           f"{'cells mW':>9} {'SRAM mW':>9} {'pins':>13}")

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/io/xcheck
+out=${XCHECK_OUT:-$root/build/io/xcheck}        # a folder of its own for each RTL
 rtl_dir=${XCHECK_RTL:-$root/rtl}                 # other folders may be checked
 models_dir=${XCHECK_MODELS:-$root/tb/models}
 bench=$root/tb/srif_xcheck_tb.sv

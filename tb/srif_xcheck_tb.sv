@@ -204,6 +204,8 @@ module srif_xcheck_tb;
     check_read("STATUS", 8'h02, STATUS_RESET);
     check_read("ID", 8'h00, ID_VALUE);
     check_read("IRQ", 8'h03, 32'h0000_0000);
+    // IRQ_MASK of release 1.1; without it 0x05 is an unlisted address, which reads 0 as well
+    check_read("IRQ_MASK", 8'h05, 32'h0000_0000);
 
     while (core_cycles_checked < RUN_CYCLES) begin
       @(posedge clk);
