@@ -155,8 +155,9 @@ Further points about the arcs:
 - ``rst_n`` and ``cfg_rst_n`` have one setup arc each and no hold arc. The
   arc is the delay from the pin to the synchronizer or to the gate in front
   of it, whichever is worse against sign-off's bound. The chip bounds them
-  as sign-off does, with ``set_max_delay -ignore_clock_latency`` of one
-  period of their clock and ``set_false_path -hold`` from the pin.
+  as sign-off does, with ``set_max_delay`` of one period of their clock,
+  counted with clock latency at the launch and the capture side as the
+  block's constraints do, and ``set_false_path -hold`` from the pin.
 - ``test_mode`` and ``scan_en`` have no arcs, since functional mode holds
   them at 0. ``scan_in`` and ``scan_out`` have the arcs of the first and
   last flop of each chain. The ``shift`` mode and the TT corner have no
@@ -329,7 +330,7 @@ Clocks and modes
 
 The setup uncertainty is 40 ps on ``clk`` and 150 ps on ``cfg_clk``, and the
 hold uncertainty 10 ps on both, in both modes. Sign-off times both modes at SS
-(0.63 V, 100 C), TT and FF (0.77 V, 25 C), with 5% derates early and late on
+(0.63 V, 100 C), TT and FF (0.77 V, 0 C), with 5% derates early and late on
 cells and nets and 10% on the SRAMs. The two clocks are asynchronous to each
 other. Both run while the unit idles, as the idle figure assumes, and both
 must run while either reset is asserted.
@@ -370,7 +371,8 @@ time, with the clocks running, for at least the length below.
 The row source and the factor sink must be reset with ``rst_n``. A core reset
 ends an APPEND or a READ at any beat, and a source that kept its place would
 send the rest of a row as the start of the next APPEND. The interface
-specification states what each reset does to an access in flight.
+specification states what each reset does to an access in flight, and how
+the register host is reset.
 
 Clock-domain crossing
 ---------------------

@@ -134,8 +134,8 @@ Each access is a four-phase handshake on ``cfg_clk``:
 2. The unit performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host drops ``reg_req``.
-4. The unit drops ``reg_ack``. The host may raise the next request once
-   ``reg_ack`` is low.
+4. The unit drops ``reg_ack`` 2 ``cfg_clk`` cycles after ``reg_req`` falls.
+   The host may raise the next request once ``reg_ack`` is low.
 
 An access to ID takes 2 ``cfg_clk`` cycles from request to acknowledge, and
 an access to a core register 6, or 7 when a synchronizer resolves late. A core register access is
@@ -147,7 +147,8 @@ Registers
 ---------
 
 ``reg_addr`` is a word address. Addresses not listed read 0 and ignore
-writes, and are acknowledged like any other.
+writes, and are answered by the core like a core register. Writes to ID,
+STATUS and CYCLES are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,7 @@ Commands
      - completes
    * - CLEAR n
      - zero the factor and the stack, set n, m = 0, valid = 1
-     - after the 256-cycle zeroing
+     - after the 256-cycle zeroing (CYCLES = 261)
    * - APPEND m
      - take m rows of 16 beats on the row input into the stack
      - after the last of the m x 16 beats
@@ -414,7 +415,8 @@ both high. Once ``fout_valid`` is high, it stays high, and ``fout_data`` and
 ``fout_last`` stay unchanged, until the beat is taken. READ sends rows 0 to
 n-1 in order, 16 beats a row in word order, with ``fout_last`` high on beat
 15 of every row. With ``fout_ready`` held high the unit sends one beat a
-cycle after the first. READ with n = 0 sends nothing and completes at once.
+cycle after the first. READ with n = 0 sends nothing and completes at once,
+with CYCLES = 7.
 
 Interrupt
 ---------
@@ -463,7 +465,12 @@ When requests meet
      - ``irq_done`` can rise, and then falls as stated under Interrupt
    * - a STATUS read while a command runs
      - returns the state in the core cycle in which the read is performed;
-       m, n and result change only at completion
+       m, n, valid and result change only at completion
+   * - a register read in the core cycle in which a command completes
+     - returns the state before the completion (STATUS busy), although a
+       command written in that cycle is accepted
+   * - a MAP write in the core cycle in which REORDER completes
+     - performed, since the completion comes first
    * - APPEND after an APPEND that was aborted
      - the aborted APPEND took all of its beats, so the next APPEND starts
        on the first beat of its own rows
@@ -487,9 +494,11 @@ the unit's state undefined.
    * - ``rst_n``
      - 32 ``clk`` cycles
      - aborts any command without a completion, clears done pending, MASK
-       and the completion count (``irq_done`` falls), sets n = 0, m = 0, valid = 1,
+       and the completion count (``irq_done`` falls at most 6 ``cfg_clk``
+       cycles after ``rst_n`` falls), sets n = 0, m = 0, valid = 1,
        the map to MAP[j] = j, result, refusal and CYCLES to 0, and zeroes all
-       memories (256 cycles after the reset ends)
+       memories in 256 cycles, ending on the 259th ``clk`` edge after
+       ``rst_n`` rises
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - drops ``reg_ack`` and ``irq_done`` from the third ``cfg_clk`` edge
@@ -507,7 +516,9 @@ In detail:
   if an APPEND was running and its ``rin_ready`` was high.
 - A core register access whose request arrives while the core is in reset or
   zeroing its memories is held, and performed and acknowledged after the
-  zeroing. An ID access is acknowledged as usual.
+  zeroing, at most 350 ns (264 ``clk`` and 4 ``cfg_clk`` cycles) after
+  ``rst_n`` rises, or 6 or 7 cycles after its request if that is later. An
+  ID access is acknowledged as usual.
 - A core reset that starts after the core has performed an access and raised
   its acknowledge lets the access complete: a read returns the data that it
   read, since the core's read data register is not reset, and the access is
@@ -521,8 +532,10 @@ In detail:
   access is performed if its request had reached the core, and not otherwise;
   which one is free. An access that the core has taken but not yet answered
   (for example during the zeroing) is finished in the core without an
-  acknowledge. After the reset the bridge starts no new access until the
-  core's acknowledge of the old one has fallen.
+  acknowledge. After the reset the bridge starts no new core register access
+  until the core's acknowledge of the old one has fallen. An ID access is
+  answered in 2 cycles as usual, or in 3 if it is raised in the ``cfg_clk``
+  cycle in which ``cfg_rst_n`` rises.
 - A configuration reset leaves done pending as it is, so a completion that
   the host has not cleared raises ``irq_done`` again at most 4 ``cfg_clk``
   cycles after the reset ends, unless MASK is 1. A clear that was in flight is
@@ -534,5 +547,6 @@ In detail:
   ``cfg_clk`` cycle after it; a core register access then waits for the
   zeroing.
 
-The row source and the factor sink must be reset with the core (see the
-integration notes).
+The row source and the factor sink must be reset with the core, and the
+register host with ``cfg_rst_n``, because a ``reg_req`` still high after a
+configuration reset starts a new access (see the integration notes).

@@ -24,9 +24,10 @@ Data and memories
 The factor R is an upper-triangular matrix of n states (0 to 63) plus the
 residual column. It is stored in logical order: row i and column j are the
 factor's own row i and column j, and column 63 is always the residual column.
-Columns n to 62 of every row, and rows n to 63, hold zeros. A row is 64 FP32
-values in 16 words of 128 bits, and word q holds columns 4q to 4q+3 with column
-4q in bits 31:0.
+Columns n to 62 of every row, and rows n to 63, hold zeros. APPEND rows must
+hold zeros in columns n to 62, since the reflections carry other values there
+into the factor. A row is 64 FP32 values in 16 words of 128 bits, and word q
+holds columns 4q to 4q+3 with column 4q in bits 31:0.
 
 The stack A holds m residual rows (0 to 64) in the same row format.
 
@@ -129,8 +130,10 @@ r mod LANES = l.
    and so would a d that flushes to zero. d cannot flush, because its
    magnitude is at least s and s is at least S, which is normal. The low end
    of the range is met earlier: a column whose squares all flush gives S = 0
-   and its reflection is skipped. The column norms that the unit supports are
-   therefore about 2^-63 to 2^62.
+   and its reflection is skipped. A column whose values all lie below 2^-63 in
+   magnitude is therefore skipped whatever its norm (up to 2^-60 with 64
+   rows), and its information is dropped with the stack. Column norms up to
+   about 2^62 are supported.
 5. For every column c from j+1 to 63 the lanes form partials of
    A[r][j] * A[r][c] in the same way as in step 1, the reduction combines
    them with the same tree into W[c], and

@@ -2,7 +2,7 @@ set_thread_count $::env(SRIF_THREADS)
 set kit $::env(FLOW_HOME)/platforms/asap7
 
 # SLOW AND FAST CORNERS
-# SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold. The SRAM has only a typical view, which the SDC derates.
+# SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold. The SRAM has only a typical view, which the SDC derates.
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
