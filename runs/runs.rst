@@ -2,7 +2,7 @@ Runs
 ====
 
 Figures are at SS (0.63 V, 100 C) for setup and, from run 08 on, at FF
-(0.77 V, 25 C) for hold, in functional mode with 5% derates and the clock
+(0.77 V, 0 C) for hold, in functional mode with 5% derates and the clock
 uncertainty. Up to run 07 the clocks are ideal, with placement parasitics, and
 hold is before any repair. From run 08 on the clocks are propagated through
 the built tree. Overflow is that of global routing. Area is the
