@@ -32,7 +32,7 @@ check-bench:
 early: build/srif/global_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
 
-ci: model-test cases-check unit xcheck eco-own-xcheck check-bench eco-bench ci-flow early
+ci: model-test cases-check unit eco-unit xcheck eco-own-xcheck check-bench eco-bench ci-flow early
 
 include flow/flow.mk
 -include flow/back.mk

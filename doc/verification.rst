@@ -669,13 +669,23 @@ at a time, through all twelve runs:
    * - done pending without reset
      - ``reset_core``, both reset sweeps, ``eco/mask``
    * - the level takes MASK as it stood before the edge
-     - none
+     - none at the ports; the unit test of the masked level
 
 The last fault moves every effect of a MASK write one core cycle later. Its
 traces at the ports are those of the correct design with the write performed
 one cycle later, which the specification's access latency allows, so no test
-at the ports can tell them apart. The review of the RTL holds the level's
-input to the next state of MASK.
+at the ports can tell them apart. The unit test of the masked level
+(``tests/unit/mask``, ``make eco-unit``) therefore looks inside. It runs the
+patched ``srif`` in Icarus and checks at every ``clk`` cycle that the level
+equals done pending and not MASK as the two registers stand, and at the port
+that ``irq_done`` follows the level within 4 ``cfg_clk`` edges. It writes
+MASK at every offset from 8 cycles before to 8 after a CLEAR's completion,
+over both values of MASK and done pending, clears done pending near a
+completion, and resets either domain with MASK and done pending set. It
+fails unless each of its 115 case classes is hit. It fails on this fault
+(101 errors), on a level that ignores MASK and on one that takes done pending
+as it stood before the edge, and passes on the release 1.1 RTL (37,271
+``clk`` cycles checked).
 
 A second draw (``--seed 7``) also had no mutant in the new logic. It caught
 23 of 30 over all modules and 17 of 20 in control logic, and all ten

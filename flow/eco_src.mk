@@ -4,7 +4,7 @@ SRIF_ECO_SRC := build/srif_eco/src
 SRIF_ECO_PATCH := eco/irq_mask.patch
 SRIF_ECO_INPUTS = $(sort $(shell find rtl tb -type f)) $(SRIF_ECO_PATCH)
 
-.PHONY: eco-src eco-bench eco-own-xcheck srif-eco-force
+.PHONY: eco-src eco-bench eco-unit eco-own-xcheck srif-eco-force
 srif-eco-force:
 
 eco-src: $(SRIF_ECO_SRC)/patched.sha
@@ -45,3 +45,8 @@ eco-bench: eco-src
 # ECO level's own measurements (flow/srif_eco.mk) and runs in make ci.
 eco-own-xcheck: eco-src
 	XCHECK_RTL=$(SRIF_ECO_SRC)/rtl XCHECK_OUT=build/srif_eco/xcheck bash scripts/xcheck.sh
+
+# UNIT TEST OF THE MASKED LEVEL
+# The level against done pending and MASK in every core cycle, which no test at the ports can hold to the cycle.
+eco-unit: eco-src
+	MASK_RTL=$(SRIF_ECO_SRC)/rtl MASK_OUT=build/srif_eco/unit_mask bash tests/unit/mask/run.sh
