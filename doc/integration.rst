@@ -505,6 +505,9 @@ two-input mux), two SDFHx1 scan flops and a TIELOx1 that ties every input.
 - 104 spare flops are clocked by ``clk`` and 8, in the north-edge clusters,
   by ``cfg_clk``. They hang on the free-running clock tree and are part of
   the scan chains, so an ECO rewires only their D and the loads of their QN.
+  Their clock arrivals can lie outside those of the registers around them
+  (the README's Status gives the figure), so an ECO that uses one must time
+  its new paths at every corner, as the ECO level's timing step does.
 - The gates are RVT after the leakage ECO and dont_touch. Cluster names
   follow the region, for example ``spare_lane1_8_nand2x1_0`` or
   ``spare_north3_flop_1``.

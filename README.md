@@ -23,53 +23,50 @@ the routed wires of the whole block beside one lane's SRAM pins.
 
 ## Status
 
-Release 1.1's three levels pass sign-off with the release bars. They were
-built twice: level by level (runs/17-eco-level), and from a clean clone by
-`make signoff`, which did not run through in one invocation. The clock
-report fails on the spare flops of all three levels.
+Release 1.1 is not signed off. Its three levels give SIGNOFF PASS with the
+release bars, but the project's clock report fails on the spare flops of all
+three, and that miss stands in `signoff/pending` (row `clock_report`). The
+design is signed off only when sign-off and every project script pass at
+every level, so `make signoff` fails while the row stands.
 
+- Build: `make signoff` from a clean clone of commit 4db2ff3 ran in one
+  invocation into an empty build folder (runs/20-release-build). It built
+  the base tree and the ECO level, gave SIGNOFF PASS with `--release` on
+  `srif_eco` (29 checks), and ran the project's scripts on both base levels.
+  It was stopped during the base levels' sign-off runs, before the ECO
+  level's measurements and the views, which ran by hand beside it in the
+  same folder. Every figure equals that of the earlier builds
+  (runs/17-eco-level, runs/19-release-build), where `srif` (29 checks) and
+  `srif_vt` (30) gave SIGNOFF PASS with `--release`.
 - `srif` and `srif_vt` are the sixth pass (runs/15-sixth-pass) and `srif_eco`
   the ECO level on its `srif_vt` (runs/17-eco-level): 24 spare gates and 2
   spare flops carry IRQ_MASK, 47 nets were routed again and every other net
-  kept its wiring. In the level-by-level build, `signoff run --release` gave
-  SIGNOFF PASS on `srif` (29 checks), `srif_vt` (30) and `srif_eco` (30),
-  and `frozen` passes on `srif_eco` with the base layers kept: no cell added,
-  removed, resized or moved. `make handoff HANDOFF_LEVEL=srif_eco` built its
-  views and `check_views` passed.
-- Clean clone: `make signoff` from a clean clone of commit 97c2b5b into an
-  empty build folder built every stage of the base tree and of the ECO level
-  (runs/19-release-build). The databases equal those of the level-by-level
-  build: sign-off's 103 figures of `srif` and 108 each of `srif_vt` and
-  `srif_eco` are the same to the last digit but the RTL simulation's run
-  time. Three defects of the release target stopped parts of it. Each was
-  fixed, and `make signoff` was invoked again in the same folder from the
-  fixing commit (94e2180, then 7fd47b9), whose stage stamps rebuilt nothing.
-  In the last invocation `srif` gave SIGNOFF PASS with `--release`, and the
-  views were written and checked. The sign-off runs of `srif_vt` and
-  `srif_eco` were killed when the machine ran out of memory, and were run
-  again by hand in the same folder: both SIGNOFF PASS with `--release` (29
-  checks each; the lock check is not applicable outside the project folder).
-- `make signoff` now runs in phases of at most two heavy jobs (commit
-  f174be7). That version has not been run end to end.
-- Every project script passes on the three final databases but the clock
-  report. It compares each spare flop's clock arrival with the registers
-  around it, and finds up to 45.6 ps outside its region's arrivals at FF
-  against its bar of 10 ps (28 findings on each level). A third attempt
-  (runs/18-spare-clock-chains) is in this tree's clock-tree stage: the spare
-  flops hang on buffer chains of their own. On the sixth pass's placement,
-  judged on global-route wires, it leaves one finding (cluster `lane0_0`,
-  15.5 ps at SS) against 22 for the sixth pass's tree. It needs a new base
-  pass, which was not run, and release 1.1's base is built without it.
+  kept its wiring. `frozen` passes on `srif_eco` with the base layers kept:
+  no cell added, removed, resized or moved.
+- Clock report: it compares each spare flop's clock arrival with the
+  registers around it. On each level it finds a spare flop more than its bar
+  of 10 ps outside its region's arrivals 28 times over the three corners, up
+  to 45.6 ps at FF. The tree builder gave the spare flops leaves of LVT delay
+  buffers that meet their region at SS and arrive late at FF. Three attempts
+  are in the pending row.
+  The third, in this tree's clock-tree stage, hangs the spare flops on buffer
+  chains of their own (runs/18-spare-clock-chains). On the sixth pass's
+  placement, judged on global-route wires, it leaves one finding (cluster
+  `lane0_0`, 15.5 ps at SS). It needs a new base pass, which was not run, and
+  release 1.1's base is built without it.
 - `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
   path that had 26.6 ps on the base.
 - DRC on `srif_eco` passes on sign-off's default draw of 96 of its 480
-  windows and on two more draws (`--only drc --seed 11` and `--seed 12`).
-  How far the draws overlap was not measured, so part of the die is unchecked.
-- A mutant that makes the masked level take MASK as it stood before the
-  clock edge survives every test, because at the ports it looks like a write
-  that lands one cycle later.
-- Open: release 1.1 built by one `make signoff` in one invocation, and the
-  spare flops' clock balance on a routed base.
+  windows and on two more draws (`--only drc --seed 11` and `--seed 12`). How
+  far the draws overlap was not measured, so part of the die is unchecked.
+- A fault that makes the masked level take MASK as it stood before the clock
+  edge survives every test at the ports, because there it looks like a write
+  that lands one cycle later. The unit test of the masked level
+  (`make eco-unit`) catches it.
+- Open: the spare flops' clock balance on a routed base (a new base pass with
+  the chains, then both base levels and the ECO level again), all five
+  phases of `make signoff` in one invocation, and the rest of the DRC
+  windows.
 - The block is about twice the 50,000 placed cells of the first plan; the
   specification's size section gives the reasons and is now the plan.
 
@@ -109,7 +106,9 @@ and 7fd47b9), and gave the same figures: `srif` SIGNOFF PASS with
 `--release` inside `make signoff`, `srif_vt` and `srif_eco` SIGNOFF PASS
 with `--release` by hand after their runs in `make signoff` were killed for
 lack of memory, every project script as in the table below (the ECO level's
-leakage by hand too), and `check_views` PASS.
+leakage by hand too), and `check_views` PASS. The one-invocation build of
+runs/20-release-build, from commit 4db2ff3, made the same databases again
+and gave `srif_eco` SIGNOFF PASS with `--release` inside `make signoff`.
 
 ## Release 1.0
 
@@ -125,7 +124,8 @@ spare cells and no IRQ_MASK.
 The figures come from the `--release` sign-off runs of the sixth pass
 (runs/15-sixth-pass) and of the ECO level (runs/17-eco-level), on the
 databases that the stages of commits 2ddbf87 and 9fde38e (base) and e3e524e
-(ECO level) built, and from the project's scripts on them. Figures marked
+(ECO level) built, and from the project's scripts on them. The builds of
+runs/19-release-build and runs/20-release-build gave the same figures. Figures marked
 (est.) rest on the SRAM's typical-only timing and power view and are
 estimates: setup and hold on paths that touch an SRAM, the SRAMs' share of
 power, and their share of the IR drop.
@@ -135,6 +135,7 @@ power, and their share of the IR drop.
 | core clock, setup at SS in `func` | 1.25 ns, 40 ps uncertainty | +47.7 ps, TNS 0; +226.2 at TT, +325.7 at FF | +8.0 ps, TNS 0; +223.4 at TT, +322.1 at FF | +3.7 ps, TNS 0; +223.4 at TT, +322.1 at FF |
 | setup in `shift` (10 ns) | met at every corner | +2,748.9 ps at SS, +3,594.3 at TT, +4,058.0 at FF | +2,758.3 ps at SS, +3,610.4 at TT, +4,079.8 at FF | +2,758.3 ps at SS, +3,610.3 at TT, +4,079.7 at FF |
 | hold, both modes | met at every corner, 6 ps kept for flat chip timing | +16.2 ps at SS, +15.5 at TT, +7.6 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF (est. at the SRAM inputs) | +46.0 ps at SS, +27.5 at TT, +14.1 at FF; the patch's own paths at least +30.2 at FF |
+| spare flops' clock arrival against their region (`scripts/clock_report.py`) | within 10 ps | fails: 28 findings, up to 45.4 ps at FF (pending) | fails: 28 findings, up to 45.6 ps at FF (pending) | fails: 28 findings, up to 45.6 ps at FF (pending) |
 | registers at ports near the mean clock arrival | within 62.5 ps (5% of the period) | 55.9 to 56.9 ps at the three corners | met (clocks check) | met (clocks check) |
 | clock-pin slew | at most 60 ps at TT | 28.4 ps | 28.2 ps | 28.2 ps |
 | port budgets, derates, crossings | limits file | sdc, constrained, exceptions, crossings pass in both modes | same | same, 77 crossings; the masked level's spare flop alone feeds the synchronizer |
@@ -172,7 +173,7 @@ to 7.5 ps on extracted wires, since sign-off read the last misses up to
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reset check, scan shift bench, simulation models |
 | `tests/cases/` | bench cases written by `model/gen_cases.py`, those of release 1.1 in `tests/cases/eco/` |
-| `tests/unit/` | unit benches of the arithmetic units and the register bridge |
+| `tests/unit/` | unit benches of the arithmetic units, the register bridge and the masked interrupt level of release 1.1 |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the stages of the flow, from the floorplan to the GDS, the leakage ECO, the metal-only ECO and the release build |
 | `eco/` | the RTL and testbench change of release 1.1 as a patch, and the ECO level's design file |
@@ -195,11 +196,12 @@ make ci
 ```
 
 This runs the model tests, checks that the committed cases equal the
-generator's output, the unit benches, the four-state reset run, `signoff run
-signoff/srif.toml --only lock,design,bench,coverage,mutants` on the base RTL
-and the same on `signoff/srif_eco.toml` with the patched RTL of release 1.1
-(`make eco-bench`), the flow through global placement with the floorplan and
-Vt checks, and `signoff run --early` on the placed database.
+generator's output, the unit benches (the masked level's on the release 1.1
+RTL), the four-state reset run on the base RTL and on the release 1.1 RTL,
+`signoff run signoff/srif.toml --only lock,design,bench,coverage,mutants` on
+the base RTL and the same on `signoff/srif_eco.toml` with the patched RTL of
+release 1.1 (`make eco-bench`), the flow through global placement with the
+floorplan and Vt checks, and `signoff run --early` on the placed database.
 
 ## Sign-off
 
@@ -207,33 +209,37 @@ Vt checks, and `signoff run --early` on the placed database.
 make signoff
 ```
 
-This builds the three levels, judges each with the release bars (`signoff
-run --release`) and writes the hand-off views of `srif_eco`. The base commit
-named in `flow/release.mk` is exported into `build/base`. In that tree `make`
-builds the block from the sources to the GDS and the leakage-recovery ECO on
-it (`flow/vt_eco.tcl`), and runs the project's own measurements on both final
-databases: starting utilization and scan chains (`scripts/check_floorplan.py`),
-flops behind clock gates (`scripts/gated_share.py`), Vt shares
-(`scripts/vt_share.py`), TT leakage before and after the leakage ECO
-(`scripts/leakage.py`), the idle ratio at TT (`scripts/idle_ratio.py`), clock
-skew, insertion delay and the spare flops against their regions
-(`scripts/clock_report.py`), the scan shift simulation of the final netlist
-(`scripts/scan_shift.sh`) and the four-state reset run (`scripts/xcheck.sh`).
-`signoff run --release` then judges `srif` and `srif_vt` in that tree. Once
-the base tree's `srif_vt` is built, the ECO level is built in this tree
-(`flow/srif_eco.mk`), judged by `signoff run signoff/srif_eco.toml --release`
-and measured in the same way, and `make handoff HANDOFF_LEVEL=srif_eco`
-writes and checks its views. A sign-off run takes up to 17 GB, so the target
-runs in phases of at most two heavy jobs: the base tree to its leakage ECO;
-the base GDS and timing beside the ECO patch; the ECO level's sign-off run
-beside the base measurements; both base sign-off runs; the ECO measurements
-beside the views. A failed measurement holds back no sign-off run. Each part
-is its own make target, and the target fails where any part fails. This
-phased version (commit f174be7) has not yet been run end to end
-(runs/19-release-build). In one build folder
-without the base tree, `make levels` builds and judges `srif` and `srif_vt`
-from this tree's scripts, and the `eco-*` targets build and judge `srif_eco`
-on them.
+This builds the three levels, judges each with the release bars (`signoff run
+--release`) and writes the hand-off views of `srif_eco`. The base commit named
+in `flow/release.mk` is exported into `build/base`. In that tree `make` builds
+the block from the sources to the GDS and the leakage-recovery ECO on it
+(`flow/vt_eco.tcl`), and runs the project's own measurements on both final
+databases: starting utilization and scan chains
+(`scripts/check_floorplan.py`), flops behind clock gates
+(`scripts/gated_share.py`), Vt shares (`scripts/vt_share.py`), TT leakage
+before and after the leakage ECO (`scripts/leakage.py`), the idle ratio at TT
+(`scripts/idle_ratio.py`), clock skew, insertion delay and the spare flops
+against their regions (`scripts/clock_report.py`), the scan shift simulation
+of the final netlist (`scripts/scan_shift.sh`) and the four-state reset run
+(`scripts/xcheck.sh`). `signoff run --release` then judges `srif` and
+`srif_vt` in that tree. Once the base tree's `srif_vt` is built, the ECO level
+is built in this tree (`flow/srif_eco.mk`), judged by `signoff run
+signoff/srif_eco.toml --release` and measured by the same scripts: utilization
+and chains, gated share, Vt shares, leakage against its start, the idle ratio
+(windows and netlist bench from the release 1.1 sources), the clock report,
+the scan shift and the four-state reset run on the release 1.1 RTL (`make
+eco-own-xcheck`). `make handoff HANDOFF_LEVEL=srif_eco` then writes and checks
+its views. A sign-off run takes up to 17 GB, so the target runs in phases of
+at most two heavy jobs: the base tree to its leakage ECO; the base GDS and
+timing beside the ECO patch; the ECO level's sign-off run beside the base
+measurements; both base sign-off runs; the ECO measurements beside the views.
+A failed measurement holds back no sign-off run. Each part is its own make
+target, and the target fails where any part fails. This phased version ran
+from a clean clone to the base levels' sign-off runs in one invocation
+(runs/20-release-build); no invocation has yet run all five phases, which take
+about six and a half hours on this machine. In one build folder without the
+base tree, `make levels` builds and judges `srif` and `srif_vt` from this
+tree's scripts, and the `eco-*` targets build and judge `srif_eco` on them.
 
 The clock-tree stage of this tree hangs the spare flops on buffer chains of
 their own (runs/18-spare-clock-chains); the base of release 1.1 predates it.
