@@ -211,3 +211,12 @@ committed.
      - 0
      - 0 router violations; sign-off routing, DRC, LVS (and frozen on srif_eco) pass
      - 16,089
+   * - 20-release-build
+     - 4db2ff3
+     - make signoff from a clean clone in one invocation: base tree to GDS, leakage ECO, ECO level and its sign-off run, base measurements; stopped during the base sign-off runs
+     - +47.9 (srif, extracted); +3.7 (srif_eco)
+     - 0
+     - +7.6 (srif, extracted)
+     - 0
+     - 0 router violations; sign-off routing, DRC, LVS and frozen pass on srif_eco
+     - 16,089

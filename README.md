@@ -33,9 +33,11 @@ every level, so `make signoff` fails while the row stands.
   invocation into an empty build folder (runs/20-release-build). It built
   the base tree and the ECO level, gave SIGNOFF PASS with `--release` on
   `srif_eco` (29 checks), and ran the project's scripts on both base levels.
-  It was stopped during the base levels' sign-off runs, before the ECO
-  level's measurements and the views, which ran by hand beside it in the
-  same folder. Every figure equals that of the earlier builds
+  The ECO level's measurements ran by hand beside the base levels' sign-off
+  runs in the same folder, and the machine ran out of memory: the kernel
+  killed the `srif` sign-off run, the ECO level's idle ratio was stopped to
+  save the other, and the invocation was stopped before the `srif_vt` run
+  ended and before the views. Every figure equals that of the earlier builds
   (runs/17-eco-level, runs/19-release-build), where `srif` (29 checks) and
   `srif_vt` (30) gave SIGNOFF PASS with `--release`.
 - `srif` and `srif_vt` are the sixth pass (runs/15-sixth-pass) and `srif_eco`
@@ -237,7 +239,9 @@ A failed measurement holds back no sign-off run. Each part is its own make
 target, and the target fails where any part fails. This phased version ran
 from a clean clone to the base levels' sign-off runs in one invocation
 (runs/20-release-build); no invocation has yet run all five phases, which take
-about six and a half hours on this machine. In one build folder without the
+about six and a half hours on this machine. Nothing else heavy may run beside
+the base sign-off runs: with the ECO level's idle ratio started by hand beside
+them, the kernel killed one. In one build folder without the
 base tree, `make levels` builds and judges `srif` and `srif_vt` from this
 tree's scripts, and the `eco-*` targets build and judge `srif_eco` on them.
 
