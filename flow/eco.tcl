@@ -243,6 +243,218 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpo
   puts "eco: under the margin, [get_full_name [[$path_end path] pin]] [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"
 }
 
+# SPARE FLOP CLOCKS
+# The tree stage chose each spare cluster's buffer chain on placement estimates, and on global-route wires one
+# cluster still lay 15.5 ps outside its region's arrivals at SS (runs/18-spare-clock-chains). Where extraction puts
+# a spare flop more than 2 ps outside the arrivals of its clock's registers within 30 um at either corner, the
+# chain's buffers change Vt, which keeps footprints and wires: RVT adds more delay at SS for the same at FF. The
+# counts of each Vt come from the stage delays measured on all chains, over three rounds, and each cluster keeps
+# the chain that came closest. Spare flops sit on the scan chains, so a cluster whose swaps lower the worst hold at
+# FF below the margin, or the worst setup at SS below 20 ps, goes back.
+proc spare_flavour {master} {
+  regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour
+  return $flavour
+}
+# Each flop's arrival and its region's ends, at SS and FF
+proc spare_bounds {item} {
+  set bounds {}
+  foreach pin [dict get $item pins] region [dict get $item regions] {
+    set ss [lmap ref $region {lindex [arrival $ref] 0}]
+    set fs [lmap ref $region {lindex [arrival $ref] 1}]
+    lappend bounds [list {*}[arrival $pin] [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] \
+      [tcl::mathfunc::min {*}$fs] [tcl::mathfunc::max {*}$fs]]
+  }
+  return $bounds
+}
+# How far the flops, moved by delta (a pair), lie outside a window a quarter of the region's spread in from either
+# end, at most 8 ps
+proc spare_window_error {bounds delta} {
+  set worst 0.0
+  foreach bound $bounds {
+    lassign $bound s f ls hs lf hf
+    set s [expr {$s + [lindex $delta 0]}]
+    set f [expr {$f + [lindex $delta 1]}]
+    set ms [expr {min(8.0, 0.25 * ($hs - $ls))}]
+    set mf [expr {min(8.0, 0.25 * ($hf - $lf))}]
+    set worst [expr {max($worst, $ls + $ms - $s, $s - $hs + $ms, $lf + $mf - $f, $f - $hf + $mf)}]
+  }
+  return $worst
+}
+proc spare_outside {item} {
+  set worst 0.0
+  foreach bound [spare_bounds $item] {
+    lassign $bound s f ls hs lf hf
+    set worst [expr {max($worst, $ls - $s, $s - $hs, $lf - $f, $f - $hf)}]
+  }
+  return $worst
+}
+set spare_items {}
+set registers [dict create]
+foreach port {clk cfg_clk} {
+  set pins {}
+  foreach net [tree_nets [[$block findBTerm $port] getNet] 1] {
+    foreach pin [register_clock_pins $net] {
+      if {![string match spare_* [[$pin getInst] getName]]} { lappend pins $pin }
+    }
+  }
+  dict set registers $port $pins
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_.+)_flop_\d+$} [$inst getName] -> cluster]} { dict lappend clusters $cluster $inst }
+}
+dict for {cluster flops} $clusters {
+  set pins [lmap flop $flops {$flop findITerm CLK}]
+  set net [[lindex $pins 0] getNet]
+  for {set depth 0} {[$net getFirstOutput] ne "NULL" && $depth < 64} {incr depth} {
+    set net [[driver_input $net] getNet]
+  }
+  set root [$net getName]
+  set regions {}
+  foreach pin $pins {
+    set region {}
+    foreach other [dict get $registers $root] { if {[distance $other $pin] <= 30.0} { lappend region $other } }
+    lappend regions $region
+  }
+  set cells {}
+  for {set i 0} {[set cell [$block findInst spareclk_${cluster}_$i]] ne "NULL"} {incr i} { lappend cells $cell }
+  if {![llength $cells]} { error "$cluster has no clock chain" }
+  set item [dict create cluster $cluster pins $pins regions $regions cells $cells]
+  dict set item masters [lmap cell $cells {[$cell getMaster] getName}]
+  dict set item best [dict get $item masters]
+  dict set item best_outside [spare_outside $item]
+  lappend spare_items $item
+}
+set before [tcl::mathfunc::max {*}[lmap item $spare_items {dict get $item best_outside}]]
+puts [format "eco: spare clocks, %d clusters, at most %.1f ps outside their regions" [llength $spare_items] $before]
+
+proc spare_swap {cell flavour} {
+  set master [[$cell getMaster] getName]
+  if {[spare_flavour $master] eq $flavour} { return 0 }
+  regexp {^(.*_ASAP7_75t_)} $master -> stem
+  $cell swapMaster [[ord::get_db] findMaster ${stem}$flavour]
+  return 1
+}
+
+set spare_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  # stage delays by Vt over every chain: from a buffer's input to the next one's, or to the first flop's
+  set stages [dict create]
+  set measured {}
+  foreach item $spare_items {
+    set cells [dict get $item cells]
+    set inputs [lmap cell $cells {$cell findITerm A}]
+    lappend inputs [lindex [dict get $item pins] 0]
+    set delays {}
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      set delay [pair_minus [arrival [lindex $inputs [expr {$i + 1}]]] [arrival [lindex $inputs $i]]]
+      lappend delays $delay
+      dict lappend stages [spare_flavour [[[lindex $cells $i] getMaster] getName]] $delay
+    }
+    dict set item delays $delays
+    set outside [spare_outside $item]
+    dict set item outside $outside
+    if {$outside < [dict get $item best_outside]} {
+      dict set item best [lmap cell $cells {[$cell getMaster] getName}]
+      dict set item best_outside $outside
+    }
+    lappend measured $item
+  }
+  set spare_items $measured
+  set model [dict create]
+  dict for {flavour list} $stages {
+    set mid [expr {[llength $list] / 2}]
+    dict set model $flavour [list [lindex [lsort -real [lmap p $list {lindex $p 0}]] $mid] \
+      [lindex [lsort -real [lmap p $list {lindex $p 1}]] $mid]]
+  }
+  foreach flavour {R L SL} {
+    if {![dict exists $model $flavour]} { error "no chain buffer of Vt $flavour to measure" }
+  }
+  puts [format "eco: spare clocks, round %d, stages R %.1f/%.1f, L %.1f/%.1f, SL %.1f/%.1f ps at SS/FF" $round \
+    {*}[dict get $model R] {*}[dict get $model L] {*}[dict get $model SL]]
+
+  set changed 0
+  foreach item $spare_items {
+    if {[dict get $item outside] <= 2.0} continue
+    # counts of each Vt; buffers keep their Vt where the counts allow
+    set cells [dict get $item cells]
+    set count [llength $cells]
+    set flavours [lmap cell $cells {spare_flavour [[$cell getMaster] getName]}]
+    set bounds [spare_bounds $item]
+    set best ""
+    for {set r 0} {$r <= $count} {incr r} {
+      for {set l 0} {$l <= $count - $r} {incr l} {
+        set want [dict create R $r L $l SL [expr {$count - $r - $l}]]
+        set plan {}
+        set free {}
+        for {set i 0} {$i < $count} {incr i} {
+          set flavour [lindex $flavours $i]
+          if {[dict get $want $flavour] > 0} {
+            dict incr want $flavour -1
+            lappend plan $flavour
+          } else {
+            lappend plan ""
+            lappend free $i
+          }
+        }
+        foreach i $free {
+          foreach flavour {R L SL} {
+            if {[dict get $want $flavour] > 0} {
+              dict incr want $flavour -1
+              lset plan $i $flavour
+              break
+            }
+          }
+        }
+        set ds 0.0
+        set df 0.0
+        foreach from $flavours to $plan delay [dict get $item delays] {
+          if {$from eq $to} continue
+          lassign $delay s f
+          lassign [dict get $model $from] ms mf
+          lassign [dict get $model $to] ns nf
+          set ds [expr {$ds + $s * ($ns / $ms - 1.0)}]
+          set df [expr {$df + $f * ($nf / $mf - 1.0)}]
+        }
+        set cost [expr {[spare_window_error $bounds [list $ds $df]] + 0.2 * [llength $free]}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $plan
+          set best_cost $cost
+        }
+      }
+    }
+    set hold_before [worst_slack fast min]
+    set setup_before [worst_slack slow max]
+    set swaps 0
+    foreach cell $cells flavour $best { incr swaps [spare_swap $cell $flavour] }
+    if {[worst_slack fast min] < min($hold_before, $hold_margin) || [worst_slack slow max] < min($setup_before, 20.0)} {
+      foreach cell $cells flavour $flavours { spare_swap $cell $flavour }
+      puts "eco: spare clocks, [dict get $item cluster] swaps undone for their slack"
+      continue
+    }
+    incr changed $swaps
+  }
+  set worst [tcl::mathfunc::max {*}[lmap item $spare_items {spare_outside $item}]]
+  puts [format "eco: spare clocks, round %d, %d buffers to another Vt, at most %.1f ps outside" $round $changed $worst]
+  if {!$changed} break
+}
+# each cluster back on its closest chain
+foreach item $spare_items {
+  set outside [spare_outside $item]
+  if {$outside > [dict get $item best_outside]} {
+    foreach cell [dict get $item cells] master [dict get $item best] { $cell swapMaster [[ord::get_db] findMaster $master] }
+  }
+}
+foreach item $spare_items {
+  foreach cell [dict get $item cells] master [dict get $item masters] {
+    if {[[$cell getMaster] getName] ne $master} { incr spare_swaps }
+  }
+}
+set after [tcl::mathfunc::max {*}[lmap item $spare_items {spare_outside $item}]]
+puts [format "eco: spare clocks, %d buffers to another Vt, at most %.1f ps outside their regions (%.1f before)" \
+  $spare_swaps $after $before]
+slack_summary "eco: spare clocks"
+
 # Footprints and signal wires are unchanged, so the router's report stands.
 file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 write_db $build/eco.odb
