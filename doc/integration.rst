@@ -154,10 +154,11 @@ Further points about the arcs:
   the port timing of this block by up to 2 ps either way.
 - ``rst_n`` and ``cfg_rst_n`` have one setup arc each and no hold arc. The
   arc is the delay from the pin to the synchronizer or to the gate in front
-  of it, whichever is worse against sign-off's bound. The chip bounds them
-  as sign-off does, with ``set_max_delay`` of one period of their clock,
-  counted with clock latency at the launch and the capture side as the
-  block's constraints do, and ``set_false_path -hold`` from the pin.
+  of it, whichever is worse against the chip's bound. The chip bounds them
+  with ``set_max_delay -ignore_clock_latency`` of one period of their clock
+  and ``set_false_path -hold`` from the pin, the bound for which the arcs are
+  built and checked. The block's own sign-off counts clock latency at both
+  ends.
 - ``test_mode`` and ``scan_en`` have no arcs, since functional mode holds
   them at 0. ``scan_in`` and ``scan_out`` have the arcs of the first and
   last flop of each chain. The ``shift`` mode and the TT corner have no
@@ -383,7 +384,8 @@ two-flop synchronizers, with address and data held while the request is up.
 The core's acknowledge and done pending cross back as levels through
 synchronizers, and the read data is held until the request falls. An access
 to ID takes 2 ``cfg_clk`` cycles from request to acknowledge, and an access
-to a core register 6, or 7 when a synchronizer resolves late.
+to a core register 6, or 7 when a synchronizer resolves late; the interface
+specification, Resets, gives the latencies after a reset.
 
 Chip timing must treat ``clk`` and ``cfg_clk`` as asynchronous. Inside the
 block every crossing path is bounded to one core period (1.25 ns) with no

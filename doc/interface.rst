@@ -138,7 +138,8 @@ Each access is a four-phase handshake on ``cfg_clk``:
    The host may raise the next request once ``reg_ack`` is low.
 
 An access to ID takes 2 ``cfg_clk`` cycles from request to acknowledge, and
-an access to a core register 6, or 7 when a synchronizer resolves late. A core register access is
+an access to a core register 6, or 7 when a synchronizer resolves late.
+Resets gives the latencies after a reset. A core register access is
 performed in the core domain before ``reg_ack`` rises, so a command write has
 been accepted or refused, and STATUS shows which, by the time the host sees
 its acknowledge.
@@ -517,8 +518,10 @@ In detail:
 - A core register access whose request arrives while the core is in reset or
   zeroing its memories is held, and performed and acknowledged after the
   zeroing, at most 350 ns (264 ``clk`` and 4 ``cfg_clk`` cycles) after
-  ``rst_n`` rises, or 6 or 7 cycles after its request if that is later. An
-  ID access is acknowledged as usual.
+  ``rst_n`` rises, or 357.5 ns (270 ``clk`` and 4 ``cfg_clk`` cycles) if it
+  follows an access that a configuration reset ended after the core had
+  taken it, or 6 or 7 cycles after its request if that is later. An ID
+  access is acknowledged as usual.
 - A core reset that starts after the core has performed an access and raised
   its acknowledge lets the access complete: a read returns the data that it
   read, since the core's read data register is not reset, and the access is
@@ -535,7 +538,9 @@ In detail:
   acknowledge. After the reset the bridge starts no new core register access
   until the core's acknowledge of the old one has fallen. An ID access is
   answered in 2 cycles as usual, or in 3 if it is raised in the ``cfg_clk``
-  cycle in which ``cfg_rst_n`` rises.
+  cycle in which ``cfg_rst_n`` rises. A core register access raised in that
+  cycle takes one cycle more than usual (7, or 8 when a synchronizer
+  resolves late).
 - A configuration reset leaves done pending as it is, so a completion that
   the host has not cleared raises ``irq_done`` again at most 4 ``cfg_clk``
   cycles after the reset ends, unless MASK is 1. A clear that was in flight is

@@ -98,7 +98,8 @@ set raw [port_slacks]
 # equal the underated slacks, which shows that each port was read against the right clock.
 # A reset input is bounded by a max delay, which ends at a gate or at its synchronizer, and write_timing_model takes a
 # clock latency off its arc. Its arc is the worst derated delay against that bound, with the clock latency and the
-# uncertainty of the synchronizer, for the chip to bound as sign-off does (set_max_delay -ignore_clock_latency).
+# uncertainty of the synchronizer, built for the chip's bound (set_max_delay -ignore_clock_latency); the block's own
+# constraints count clock latency at both ends.
 # Every arc leans 3 ps toward pessimism. The model sees an ideal ramp at each port where sign-off sees the driver's
 # edge, which moved this block's port timing by up to 2 ps either way.
 set guard 3.0

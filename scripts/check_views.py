@@ -562,7 +562,8 @@ def wrapper_sdc(resolved, registers, references, path):
         else:
             lines.append(line)
     text = "\n".join(lines)
-    # Sign-off bounds the reset inputs without the capture clock's latency, since their paths end at no register.
+    # The models' reset arcs are built and checked for the chip's bound, which ignores clock latency; the block's own
+    # constraints count it at both ends.
     text, count = re.subn(r"^set_max_delay\\\n(\s+-from \[get_ports)", r"set_max_delay -ignore_clock_latency\\\n\1",
                           text, flags=re.M)
     if count != 2:
