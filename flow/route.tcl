@@ -18,9 +18,9 @@ slack_summary "global route"
 
 # REPAIR ON GLOBAL ROUTE WIRES
 global_route -start_incremental
-# Slew and load with 15% and 10% of margin: extraction after the router read up to 384 ps of slew at SS
-# (limit 320 ps) on nets that met the limit on global-route wires.
-repair_design -slew_margin 15 -cap_margin 10
+# Slew and load with 30% and 10% of margin: extraction read 330 ps of slew at FF (limit 320 ps) at the far loads
+# of a 118-load net that global-route wires put at 250 ps, and up to 384 ps at SS on other nets in earlier passes.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Hold margin of 12 ps. On the fourth pass's endpoints under 40 ps, hold at FF read 0.7 ps worse extracted than
 # on global-route wires at the median, and more than 8 ps worse at 0.6% of them (134 of 21,493, up to 35 ps).

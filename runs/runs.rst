@@ -220,3 +220,12 @@ committed.
      - 0
      - 0 router violations; sign-off routing, DRC, LVS and frozen pass on srif_eco
      - 16,089
+   * - 21-seventh-pass
+     - 4b63f07
+     - full base pass with the spare flops on buffer chains, routed, leakage ECO; srif sign-off fails on slew
+     - +46.9 (srif, extracted)
+     - 0
+     - +7.5 (srif, extracted)
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass; electrical fails (slew up to 330.1 ps)
+     - 16,096

@@ -52,10 +52,12 @@ every level, so `make signoff` fails while the row stands.
   buffers that meet their region at SS and arrive late at FF. Three attempts
   are in the pending row.
   The third, in this tree's clock-tree stage, hangs the spare flops on buffer
-  chains of their own (runs/18-spare-clock-chains). On the sixth pass's
-  placement, judged on global-route wires, it leaves one finding (cluster
-  `lane0_0`, 15.5 ps at SS). It needs a new base pass, which was not run, and
-  release 1.1's base is built without it.
+  chains of their own (runs/18-spare-clock-chains), and the ECO stage trims
+  the chains' Vt on extracted wires. The seventh pass routed them
+  (runs/21-seventh-pass): the clock report passes on its `srif`, with every
+  spare flop within 4.9 ps of its region at each corner. That pass's sign-off
+  fails on slew at one net (330.1 ps at FF against 320), so it is not yet a
+  base, and release 1.1's base is built without the chains.
 - `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
   path that had 26.6 ps on the base.
 - DRC on `srif_eco` passes on sign-off's default draw of 96 of its 480
@@ -65,10 +67,11 @@ every level, so `make signoff` fails while the row stands.
   edge survives every test at the ports, because there it looks like a write
   that lands one cycle later. The unit test of the masked level
   (`make eco-unit`) catches it.
-- Open: the spare flops' clock balance on a routed base (a new base pass with
-  the chains, then both base levels and the ECO level again), all five
-  phases of `make signoff` in one invocation, and the rest of the DRC
-  windows.
+- Open: a base pass with the chains that signs off (for the seventh pass's
+  slew miss the route stage now repairs slew with 30% of margin, judged on
+  global-route wires only, and the pass must run again from there), then both base levels
+  and the ECO level on it, all five phases of `make signoff` in one
+  invocation, and the rest of the DRC windows.
 - The block is about twice the 50,000 placed cells of the first plan; the
   specification's size section gives the reasons and is now the plan.
 
@@ -246,7 +249,9 @@ base tree, `make levels` builds and judges `srif` and `srif_vt` from this
 tree's scripts, and the `eco-*` targets build and judge `srif_eco` on them.
 
 The clock-tree stage of this tree hangs the spare flops on buffer chains of
-their own (runs/18-spare-clock-chains); the base of release 1.1 predates it.
+their own (runs/18-spare-clock-chains), and the ECO stage changes the Vt of a
+chain's buffers where extraction puts a spare flop more than 2 ps outside its
+region (runs/21-seventh-pass); the base of release 1.1 predates both.
 `make tree-clock` judges the tree on global-route wires with the clock
 report. The back end after the clock tree runs: global route with repair, detailed
 route, the ECO stage (port window and hold by Vt swaps), the hold stage (delay
