@@ -115,6 +115,19 @@ A margin of 25% covers this net's ratio with nothing to spare, so the route
 stage now repairs with 30%. Its hold repair follows the slew repair in the
 same stage. The change was not yet run to detailed routing.
 
+Release 1.1's ECO level
+-----------------------
+
+Beside this pass, two scripts ran on the ``srif_eco`` database of
+runs/20-release-build, in that clean clone of commit 4db2ff3 with the
+variables of ``flow/release.mk``:
+
+- ``signoff run signoff/srif_eco.toml --only drc`` with ``--seed 13`` and
+  ``--seed 14``: both pass, each on 96 of the 480 windows.
+- The idle ratio with the patched sources (``scripts/idle_ratio.py
+  --sources``), which that build had stopped: 7.2% (1.70 of 23.6 mW at TT),
+  PASS, the figure that the base sources gave in runs/19-release-build.
+
 Not run
 -------
 

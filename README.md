@@ -61,8 +61,9 @@ every level, so `make signoff` fails while the row stands.
 - `srif_eco` meets setup at SS by 3.7 ps, on the one tap of the patch on a
   path that had 26.6 ps on the base.
 - DRC on `srif_eco` passes on sign-off's default draw of 96 of its 480
-  windows and on two more draws (`--only drc --seed 11` and `--seed 12`). How
-  far the draws overlap was not measured, so part of the die is unchecked.
+  windows and on four more draws (`--only drc --seed 11`, `12`, `13` and
+  `14`, the last two in runs/21-seventh-pass). How far the draws overlap was
+  not measured, so part of the die may be unchecked.
 - A fault that makes the masked level take MASK as it stood before the clock
   edge survives every test at the ports, because there it looks like a write
   that lands one cycle later. The unit test of the masked level
